@@ -14,7 +14,7 @@ include flow/Makefile.pnr
 POST_INPUT := $(PNR_BUILD)/6_scan_stitch.odb
 include flow/stages/post.mk
 
-.PHONY: ci model-test unit-test bench xprop scan-check lanes early signoff clean clock-check clock-check-test
+.PHONY: ci model-test unit-test bench xprop scan-check lanes early signoff signoff-a clean clock-check clock-check-test
 
 # the test command of continuous integration
 ci: model-test unit-test bench xprop pnr scan-check clock-check-test early
@@ -70,8 +70,12 @@ clock-check-test: $(PNR_BUILD)/6_scan_stitch.odb
 
 # the whole flow to GDS and views, then every sign-off check and the project's own checks
 # The clock check runs after sign-off whatever its verdict, and either failing fails the target.
-signoff: post-eco post-picture post-views xprop scan-check lanes
-	signoff run $(CONFIG) --out build/signoff/fracture_engine -j $(SIGNOFF_JOBS); \
+# Revision A's sign-off and revision B's build and sign-off can run side by side (make -j2).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+signoff: signoff-a
+signoff-a: post-eco post-picture post-views xprop scan-check lanes
+	signoff run $(CONFIG) --out build/signoff/fracture_engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory clock-check || status=1; exit $$status
 
 clean:

@@ -81,7 +81,7 @@ revb-test:
 
 # Sign off revision B
 revb-signoff: revb
-	signoff run $(REVB_CONFIG) --out build/signoff/fracture_engine_revb -j $(REVB_SIGNOFF_JOBS)
+	signoff run $(REVB_CONFIG) --out build/signoff/fracture_engine_revb -j $(REVB_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 revb-clean:
 	rm -rf $(REVB_BUILD)

@@ -55,7 +55,7 @@ set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN)
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 if {$mode eq "func"} {
     free_test_controls
-    repair_design -verbose
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
     read_constraints $sdc
     repair_timing -setup -setup_margin $setup_margin -verbose
 }

@@ -105,7 +105,9 @@ foreach clock [get_clocks *] {
             continue
         }
         # Keep the SRAM clock pins apart, since the tree clocks them early on purpose
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        # The timer reads the SRAMs as memories, and is_macro alone is 0 for them
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
             lappend macro_arrivals $arrival
         } else {
             lappend arrivals $arrival

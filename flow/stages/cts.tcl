@@ -53,7 +53,14 @@ clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -apply_ndr none \
+    -delay_buffer_derate $clock_delay_buffer_derate \
     -repair_clock_nets
+
+# Take out the tree builder's delay buffers, which the balance pass below replaces
+if {$clock_balance} {
+    source [file join $stage_dir clock_balance.tcl]
+    puts "Tree delay buffers removed: [remove_tree_delay_buffers]"
+}
 
 # Take out the delay buffers in front of the SRAM clock pins
 # The tree builder delays each SRAM's clock to match the registers. An SRAM needs 0.8 ns of hold on
@@ -321,6 +328,18 @@ puts "Clock cells moved out of the north strip: $moved"
 # Legalize the tree buffers
 detailed_placement
 check_placement -verbose
+
+# Balance the branches on the placed wires
+# clk_reg is delayed to clk_core's latest arrival, since one tester clock drives both ports in shift.
+if {$clock_balance} {
+    set ::clock_tree_built 1
+    read_constraints
+    lassign [balance_clock clk_core $clock_balance_buffer $clock_balance_step clkbal_core] core_low core_high
+    balance_clock clk_reg $clock_balance_buffer $clock_balance_step clkbal_reg $core_high
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
 
 # Check that no clock cell is left in the strip
 set in_strip 0

@@ -34,7 +34,7 @@ report_stage global_route
 if {$diagnosis} {
     puts "Global route overflow allowed: repair skipped"
 } else {
-    repair_design -verbose
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
     detailed_placement
 
     # Route with congestion allowed ahead of timing repair

@@ -45,7 +45,7 @@ $(POST_BUILD)/6_scan_stitch.odb: $(POST_INPUT) | $(POST_BUILD)
 	cp $< $@
 
 # Each stage reads the one before, so make restarts from the stage whose script changed
-$(POST_BUILD)/7_cts.odb: $(POST_BUILD)/6_scan_stitch.odb $(POST_STAGES)/cts.tcl $(POST_STAGES)/clock_gates.tcl \
+$(POST_BUILD)/7_cts.odb: $(POST_BUILD)/6_scan_stitch.odb $(POST_STAGES)/cts.tcl $(POST_STAGES)/clock_gates.tcl $(POST_STAGES)/clock_balance.tcl \
 		$(POST_STAGES)/sram_outputs.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,cts,,7_cts)

@@ -71,4 +71,20 @@ set gate_max_span 150
 set gate_min_sinks 8
 set sram_output_buffer sg13g2_buf_2
 set capture_distance 20
-set clock_leaf_reach 150
+# Sinks further than this from their leaf buffer get a buffer of their own. At 150 um, leaf nets
+# that the router detoured round an SRAM gave 338 ps of clock-pin slew at typical at sinks 130 um
+# from their buffer (closure run).
+set clock_leaf_reach 80
+
+# Slew and capacitance margin of the repairs on routed and global-route parasitics, in percent
+# Sign-off's extraction read up to 30% more on nets that the closure run's repairs had left just
+# inside their limits, and 23 slew and 10 capacitance misses were left.
+set electrical_margin 20
+
+# Clock tree balance
+# The tree builder's own delay buffers, as a fraction of what it would insert, and the pass that
+# delays early branches after the tree is edited (clock_balance.tcl).
+set clock_delay_buffer_derate [expr {[info exists ::env(CLOCK_DELAY_BUFFER_DERATE)] ? $::env(CLOCK_DELAY_BUFFER_DERATE) : 1.0}]
+set clock_balance [expr {[info exists ::env(CLOCK_BALANCE)] ? $::env(CLOCK_BALANCE) : 1}]
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_step 0.15
