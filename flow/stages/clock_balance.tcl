@@ -52,10 +52,15 @@ proc balance_arrivals {clock} {
 proc balance_tree {arrivals} {
     set latest [dict create]
     set parent [dict create]
+    set direct [dict create]
     dict for {name entry} $arrivals {
         lassign $entry arrival iterm
         set net [$iterm getNet]
         set child ""
+        set first [balance_driver $net]
+        if {$first ne "NULL"} {
+            dict lappend direct [$first getName] [list $arrival $iterm]
+        }
         while {$net ne "NULL"} {
             set driver [balance_driver $net]
             if {$driver eq "NULL"} {
@@ -76,13 +81,13 @@ proc balance_tree {arrivals} {
             set net [$input getNet]
         }
     }
-    return [list $latest $parent]
+    return [list $latest $parent $direct]
 }
 
 # One round: delay each early branch at the highest tree cell whose registers are all early
 # goal is the arrival to meet, step the delay that one chain buffer adds. Returns a dict from each
 # delayed tree cell to its buffer count.
-proc balance_round {latest parent goal step master prefix round} {
+proc balance_round {latest parent direct goal step master prefix round} {
     set block [ord::get_db_block]
     set depth [dict create]
     foreach key [dict keys $latest] {
@@ -130,6 +135,55 @@ proc balance_round {latest parent goal step master prefix round} {
         dict set delayed $key [list $count "${prefix}_${round}_[dict size $delayed]_0" "${prefix}_${round}_[dict size $delayed]_[expr {$count - 1}]"]
         dict set added $key [expr {$above + $count * $step}]
     }
+
+    # Delay the registers that a tree cell drives beside other tree cells
+    # A leaf buffer or gate that also drives a far-sink buffer or another gate is as late as its
+    # latest branch, so its own registers are delayed by a chain that feeds them alone.
+    set sink_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set has_children [dict create]
+    dict for {child key} $parent {
+        dict set has_children $key 1
+    }
+    dict for {key sinks} $direct {
+        if {![dict exists $has_children $key] || ![dict exists $added $key]} {
+            continue
+        }
+        set early [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
+        set count [expr {int(floor(($goal - $early - [dict get $added $key]) / $step))}]
+        if {$count < 1} {
+            continue
+        }
+        set inst [$block findInst $key]
+        set net [[lindex $sinks 0 1] getNet]
+        set x 0.0
+        set y 0.0
+        foreach sink $sinks {
+            lassign [[lindex $sink 1] getAvgXY] found sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        set x [expr {round($x / [llength $sinks])}]
+        set y [expr {round($y / [llength $sinks])}]
+        set chain_name "${prefix}_${round}_[dict size $delayed]"
+        for {set index 0} {$index < $count} {incr index} {
+            set name "${chain_name}_$index"
+            # The last buffer drives the registers and their wire
+            set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $sink_master : $lib_master}] $name]
+            set output_net [odb::dbNet_create $block "${name}_net"]
+            $output_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $output_net
+        }
+        foreach sink $sinks {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        dict set delayed "$key/registers" [list $count "${chain_name}_0" "${chain_name}_[expr {$count - 1}]"]
+    }
     return $delayed
 }
 
@@ -147,7 +201,7 @@ proc balance_clock {clock master step prefix {target ""} {rounds 6}} {
     for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
         set arrivals [balance_arrivals $clock]
-        lassign [balance_tree $arrivals] latest parent
+        lassign [balance_tree $arrivals] latest parent direct
         set values [lmap entry [dict values $arrivals] {lindex $entry 0}]
         set low [tcl::mathfunc::min {*}$values]
         set high [tcl::mathfunc::max {*}$values]
@@ -170,7 +224,7 @@ proc balance_clock {clock master step prefix {target ""} {rounds 6}} {
         if {$round == $rounds - 1} {
             break
         }
-        set delayed [balance_round $latest $parent $goal $step $master $prefix $round]
+        set delayed [balance_round $latest $parent $direct $goal $step $master $prefix $round]
         set buffers [tcl::mathop::+ 0 {*}[lmap chain [dict values $delayed] {lindex $chain 0}]]
         puts [format "Clock balance %s round %d: %d branches delayed by %d buffers" $clock $round [dict size $delayed] $buffers]
         if {$buffers == 0} {

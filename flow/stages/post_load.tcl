@@ -196,6 +196,63 @@ proc report_stage {name} {
         capacitance [sta::max_capacitance_violation_count], fanout $fanout"
 }
 
+# Remove chains of setup repair's rebuffer cells
+# repair_timing strung 15 single-load buf_1 rebuffer cells (1.8 ns) on the worst path after the
+# balanced tree, and then stopped on that path. Chains of at least min_length such cells are taken
+# out, so that the next repair starts from the net as synthesis left it. remove_buffers with no names
+# strips every buffer, the clock tree too, so it is called only with a list.
+proc remove_rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    set has_previous [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [[lindex $loads 0] getInst]
+        if {[string match rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            dict set next $name [$load getName]
+            dict set has_previous [$load getName] 1
+        }
+    }
+    set names {}
+    set chains 0
+    dict for {name following} $next {
+        if {[dict exists $has_previous $name]} {
+            continue
+        }
+        set chain [list $name]
+        set current $name
+        while {[dict exists $next $current]} {
+            set current [dict get $next $current]
+            lappend chain $current
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend names {*}$chain
+            incr chains
+        }
+    }
+    puts "Rebuffer chains of $min_length or more cells: $chains, with [llength $names] cells"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}
+
 # Snap to the manufacturing grid
 proc snap {value {grid 0.005}} {
     return [expr {round($value / $grid) * $grid}]

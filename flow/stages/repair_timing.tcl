@@ -25,6 +25,14 @@ estimate_parasitics -placement
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.1}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
+# Take out rebuffer chains and repair again
+if {[remove_rebuffer_chains 4] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    remove_rebuffer_chains 4
+    estimate_parasitics -placement
+}
+
 # Repair hold at both corners
 # The SRAM inputs need about 0.8 ns of hold at the slow corner, so most of the delay cells go there.
 # Shift mode's hold is repaired in a stage of its own, under its own constraints.
