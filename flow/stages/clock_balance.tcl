@@ -196,10 +196,14 @@ proc balance_median {values} {
 # Balance one clock to its latest register, or to a given target
 # The first round takes a long step, so that it delays each branch too little rather than too much;
 # later rounds take the delay that a chain buffer was measured to add. Returns the last spread.
-proc balance_clock {clock master step prefix {target ""} {rounds 6}} {
+# With placed 0 the pass times the parasitics already loaded (a routed database's extraction) and
+# leaves the new buffers for the caller to legalize.
+proc balance_clock {clock master step prefix {target ""} {rounds 6} {placed 1}} {
     set delayed [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
+        if {$placed} {
+            estimate_parasitics -placement
+        }
         set arrivals [balance_arrivals $clock]
         lassign [balance_tree $arrivals] latest parent direct
         set values [lmap entry [dict values $arrivals] {lindex $entry 0}]
@@ -230,7 +234,9 @@ proc balance_clock {clock master step prefix {target ""} {rounds 6}} {
         if {$buffers == 0} {
             break
         }
-        detailed_placement
+        if {$placed} {
+            detailed_placement
+        }
     }
     # List the latest registers and the tree cells above them
     set ranked [lsort -real -decreasing -index 1 [lmap {name entry} $arrivals {list $name [lindex $entry 0]}]]

@@ -9,6 +9,10 @@ set_wires
 set_dont_use_cells
 set block [ord::get_db_block]
 
+# The clock balance round, with the step that a chain buffer added at the tree stage
+set eco_clock_balance [expr {[info exists ::env(ECO_CLOCK_BALANCE)] ? $::env(ECO_CLOCK_BALANCE) : 1}]
+set eco_clock_balance_step 0.14
+
 # Read the routed parasitics that extract.tcl wrote
 # The SDC picks the reference pins of the port budgets from the loaded parasitics, so they are
 # read before it, and again after it, since the timer keeps the reduced nets of the first read.
@@ -48,10 +52,23 @@ global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 if {$mode eq "func"} {
+    # Balance the tree again on the extracted wires
+    # The router's detours move branch delays from the placed estimate that the tree stage balanced.
+    # One round delays each branch that is at least a step early, on the extraction; the new
+    # buffers' short nets carry no parasitics until the next extraction.
+    if {$eco_clock_balance} {
+        source [file join $stage_dir clock_balance.tcl]
+        lassign [balance_clock clk_core $clock_balance_buffer $eco_clock_balance_step clkeco_core "" 2 0] core_low core_high
+        balance_clock clk_reg $clock_balance_buffer $eco_clock_balance_step clkeco_reg $core_high 2 0
+    }
     free_test_controls
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
     read_constraints $sdc
     repair_timing -setup -setup_margin $setup_margin -verbose
+    if {[remove_rebuffer_chains 4] > 0} {
+        repair_timing -setup -setup_margin $setup_margin -verbose
+        remove_rebuffer_chains 4
+    }
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
