@@ -54,11 +54,13 @@ CLOCK_CHECK_RUN = CLOCK_CHECK_ODB=$(1) CLOCK_CHECK_MODE=$(2) CLOCK_CHECK_REPORT=
 	openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree_check.tcl > build/clock/$(3).log 2>&1; \
 	status=$$?; grep clock_tree_check: build/clock/$(3).log; exit $$status
 
-clock-check: $(POST_BUILD)/final_eco.odb
+# The final database is an order-only prerequisite: make signoff calls this check after sign-off, and
+# it must judge the database that sign-off judged rather than rebuild one whose scripts are newer.
+clock-check: | $(POST_BUILD)/final_eco.odb
 	@mkdir -p build/clock
 	@status=0; \
-	( $(call CLOCK_CHECK_RUN,$<,func,final_func,CLOCK_CHECK_EXTRACT=1) ) || status=1; \
-	( $(call CLOCK_CHECK_RUN,$<,shift,final_shift,CLOCK_CHECK_EXTRACT=1) ) || status=1; \
+	( $(call CLOCK_CHECK_RUN,$|,func,final_func,CLOCK_CHECK_EXTRACT=1) ) || status=1; \
+	( $(call CLOCK_CHECK_RUN,$|,shift,final_shift,CLOCK_CHECK_EXTRACT=1) ) || status=1; \
 	exit $$status
 
 # the clock check must fail on the placed database, which has no tree
