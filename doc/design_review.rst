@@ -8,7 +8,8 @@ second reading of the plan, rows 17 to 20 from writing the specification
 against the register-port RTL and the floorplan sizes, and rows 21 and 22
 from the testbench's mutant runs. Row 24 gives the reasoning behind the
 crossing check that fixes row 15. Rows 25 to 31 came from the sign-off of the
-first full layout and the closure runs after it.
+first full layout and the closure runs after it, and rows 32 to 35 from the
+closure run's own sign-off.
 
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
@@ -214,3 +215,27 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Global placement moves every loop cell outside its channel into the channel's rows, holds them for a second pass and releases them. No loop cell is left outside its channel.
      - fixed
      - ``scripts/walk_loops.tcl`` and ``runs/walk_loops.rst``, with the pictures ``doc/images/walk_loops.png`` and ``walk_loops_held.png``.
+   * - 32
+     - The project's clock check counted the 13 SRAM clock pins as registers. It kept SRAMs apart by ``is_macro``, which the timer gives as 0 for them, since it reads them as memories (``is_memory`` 1). The SRAM clocks are early on purpose, so the check's skew included them.
+     - serious
+     - The check and the balance pass leave out every clock pin whose cell is a macro or a memory.
+     - fixed
+     - ``scripts/clock_tree_check.tcl`` on the release run; the SRAM pins' arrivals are printed apart.
+   * - 33
+     - The closure run's two worst setup paths had 0.91 and 1.34 ns of clock skew against them, between copies of one unit's clock gate. The tree builder balanced the gated branches with 518 delay buffers on its own model, and the tree stage's edits after it (gate drive buffers, far-sink buffers, SRAM clocks taken early, gates moved) changed the branches again; ``-delay_buffer_derate 0`` left the builder's balancing as it was.
+     - serious
+     - ``flow/stages/clock_balance.tcl`` takes the builder's delay buffers out and delays each early branch at its highest early tree cell, top down, on the placed wires, with chains of its own for registers beside other tree cells, and delays ``clk_reg`` to ``clk_core`` for shift. The routed ECO runs one round again on the extraction. Placed spread 2.134 ns before the pass, 0.214 ns after it; insertion delay about 3.6 ns.
+     - fixed at placement; routed figures in ``runs/signoff.rst``
+     - ``runs/clock_balance.rst``; the clock check and sign-off's clock checks on the release run.
+   * - 34
+     - Setup repair strung up to 15 single-load ``sg13g2_buf_1`` rebuffer cells in series on the worst path (1.8 ns) and then stopped on it: -0.641 ns after the tree.
+     - serious
+     - Chains of four or more rebuffer cells are taken out after setup repair, setup is repaired once more and the new chains are taken out, after the tree, at global route and in the routed ECO. -0.310 ns on the same database.
+     - fixed
+     - ``runs/clock_balance.rst``, and each repair stage's log, which prints the chains it took out.
+   * - 35
+     - After the closure run's routed ECO, sign-off's extraction found 23 slew and 10 capacitance misses on nets that the repairs had left just inside their limits on the flow's estimates, up to 30% over at sign-off.
+     - serious
+     - Slew and capacitance are repaired with a 20% margin at global route and in the routed ECOs of both revisions.
+     - see ``runs/signoff.rst``
+     - The electrical check of the release run.

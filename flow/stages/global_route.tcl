@@ -46,12 +46,6 @@ if {$diagnosis} {
     set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.05}]
     set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.05}]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    if {[remove_rebuffer_chains 4] > 0} {
-        estimate_parasitics -global_routing
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-        remove_rebuffer_chains 4
-        estimate_parasitics -global_routing
-    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
     detailed_placement
     global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion_repair_timing.rpt] {*}$allow

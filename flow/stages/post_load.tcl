@@ -199,8 +199,10 @@ proc report_stage {name} {
 # Remove chains of setup repair's rebuffer cells
 # repair_timing strung 15 single-load buf_1 rebuffer cells (1.8 ns) on the worst path after the
 # balanced tree, and then stopped on that path. Chains of at least min_length such cells are taken
-# out, so that the next repair starts from the net as synthesis left it. remove_buffers with no names
-# strips every buffer, the clock tree too, so it is called only with a list.
+# out, so that the next repair starts from the net as synthesis left it. The chain's loads move to
+# the net that fed its first cell, and the cells and their nets are deleted in the database:
+# remove_buffers took out 41 buffers for 7 names at global route, and setup repair after it
+# thrashed for 40 minutes.
 proc remove_rebuffer_chains {min_length} {
     set block [ord::get_db_block]
     set next [dict create]
@@ -229,7 +231,7 @@ proc remove_rebuffer_chains {min_length} {
             dict set has_previous [$load getName] 1
         }
     }
-    set names {}
+    set removed 0
     set chains 0
     dict for {name following} $next {
         if {[dict exists $has_previous $name]} {
@@ -241,16 +243,38 @@ proc remove_rebuffer_chains {min_length} {
             set current [dict get $next $current]
             lappend chain $current
         }
-        if {[llength $chain] >= $min_length} {
-            lappend names {*}$chain
-            incr chains
+        if {[llength $chain] < $min_length} {
+            continue
         }
+        # Join the last cell's loads to the first cell's input net
+        set first [$block findInst [lindex $chain 0]]
+        set last [$block findInst [lindex $chain end]]
+        set input_net [[$first findITerm A] getNet]
+        set output_net [[$last findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $last} {
+                lappend loads $iterm
+            }
+        }
+        set nets {}
+        foreach cell $chain {
+            set inst [$block findInst $cell]
+            lappend nets [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        incr removed [llength $chain]
+        incr chains
     }
-    puts "Rebuffer chains of $min_length or more cells: $chains, with [llength $names] cells"
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
-    }
-    return [llength $names]
+    puts "Rebuffer chains of $min_length or more cells taken out: $chains, with $removed cells"
+    return $removed
 }
 
 # Snap to the manufacturing grid
