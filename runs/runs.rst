@@ -233,3 +233,33 @@ diagnosis and the fix.
      - 0 router
      - -
      - closure.rst
+   * - tree stage trials, balance pass (commit be5a032 with far-sink reach 150 um)
+     - 46937ac
+     - tree and its repair
+     - -0.641
+     - -
+     - +0.099 (fast +0.041)
+     - -
+     - -
+     - -
+     - clock_balance.rst
+   * - the same, rebuffer chains taken out and setup repaired again
+     - 46937ac
+     - tree and its repair
+     - -0.310
+     - -
+     - +0.099 (fast +0.041)
+     - -
+     - -
+     - -
+     - clock_balance.rst
+   * - first release attempt (tree and repair of commit f10f4ef, global route of c4b5405; placed -0.470 after the tree)
+     - 46937ac
+     - global route, stopped in its second setup repair
+     - -0.465 (first repair)
+     - -159.6
+     - -
+     - -
+     - -
+     - -
+     - clock_balance.rst

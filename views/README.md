@@ -7,7 +7,7 @@ rebuild (`[[rebuilt]]`). GDS, netlists and SPEF are built, never committed.
 
 | Folder | Written by | Layout commit | Run |
 |---|---|---|---|
-| `rev_a` | `make post-views` | 46937ac, with the routed-ECO stage of commit 6d29bc7 | closure run, `runs/closure.rst` |
+| `rev_a` | `make post-views` | ad44808 (RTL of 46937ac) | release run, `runs/signoff.rst` |
 | `rev_b` | `make revb` | the same, with the revision B ECO scripts of commit 20bb894 | revision B on the closure run, `runs/revb.rst` |
 
 | File | View |
