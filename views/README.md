@@ -8,7 +8,7 @@ rebuild (`[[rebuilt]]`). GDS, netlists and SPEF are built, never committed.
 | Folder | Written by | Layout commit | Run |
 |---|---|---|---|
 | `rev_a` | `make post-views` | ad44808 (RTL of 46937ac) | release run, `runs/signoff.rst` |
-| `rev_b` | `make revb` | the same, with the revision B ECO scripts of commit 20bb894 | revision B on the closure run, `runs/revb.rst` |
+| `rev_b` | `make revb` | ad44808, revision B's ECO on revision A's final database of the same run | release run, `runs/signoff.rst` and `runs/revb.rst` |
 
 | File | View |
 |---|---|
