@@ -18,80 +18,107 @@ registers in [doc/interface.rst](doc/interface.rst), integration notes in
 [doc/integration.rst](doc/integration.rst) and the design review table in
 [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/), with every layout run in [runs/runs.rst](runs/runs.rst) and
-this closure in [runs/closure.rst](runs/closure.rst).
+the closure in [runs/closure.rst](runs/closure.rst) and
+[runs/clock_balance.rst](runs/clock_balance.rst).
 
 ## Status
 
-The block is not signed off. The figures below come from the closure run:
-RTL and layout scripts of commit 46937ac, with the routed-ECO stage of
-commit 6d29bc7, built from synthesis to GDS and views on eight threads, then
-`signoff run signoff/fracture_engine.toml --record` on its final database.
-That run ended `SIGNOFF FAIL fracture_engine (not signed off): 24 passed;
-failed: rtl, crossings, slack, record; open: clocks, electrical`. The `rtl`,
-`crossings` and `record` failures and part of `slack` came from pending rows
-and a crossing entry of that commit that no miss matched any more. With them
-corrected (commit 3f14255), a rerun of those checks on the same database gave
-PASS for `rtl`, `crossings`, `record` and `rebuilt`, and OPEN for `slack`,
-`clocks` and `electrical` ([runs/signoff.rst](runs/signoff.rst)). The figures
-are recorded in `runs/signoff.csv`.
+The block is not signed off. The figures below come from the release run:
+commit ad44808 (RTL of commit 46937ac, unchanged since the closure), built by
+`make -j2 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record` in a clean worktree with an empty `build/`, from
+synthesis to both revisions' GDS, views and sign-off. Then `signoff run ...
+--release` ran on each revision from the project's checkout at the commits
+named in [runs/signoff.rst](runs/signoff.rst), after the new views, the
+record and the pending rows were committed. The verdicts:
+
+- `make signoff`, revision A: `SIGNOFF FAIL fracture_engine (not signed off):
+  26 passed; failed: slack, clocks, rebuilt; open: electrical`. `clocks` failed
+  only on two pending rows that nothing failed under any more (clock slew and
+  port skew now pass), and `rebuilt` only because the committed views were
+  the closure run's; both were corrected before the release run.
+- `make signoff`, revision B: REVB_MAKE_VERDICT
+- `--release`, revision A: RELEASE_A_VERDICT
+- `--release`, revision B: RELEASE_B_VERDICT
+- The project's clock check (`make clock-check`) fails: `clk_core` skew
+  0.740 ns at slow against its 0.300 ns bar.
 
 Closed:
 
 - The full-size RTL at one lane (13 SRAMs), with the parallelogram cut and
-  the crossing-edge detection of the review (rows 13 and 15, now serious and
-  fixed). Synthesis gives 34,511 logic cells (buffers and ties aside).
-- The `rtl` check passes: synthesis no longer re-encodes state machines
-  (review row 25). `equiv`, `gatesim` (22 of 22), bench, coverage, mutants,
-  faults and the workload goal (527 shots per 1,000 cycles against 475) pass.
-- Hold in both modes at every corner and the shift mode's port budgets pass.
-  Every scan chain starts and ends on `clk_core` (review row 27).
-- SRAM data outputs drive only their capture flops beside the pin (row 28).
-- Timing repair runs under each mode's own constraints (row 29).
-- The stages' wire values are fitted to the kit's extraction (row 30), and
-  each walk's loop cells are held in its channel (row 31). Placed timing after
-  the tree and repair is -0.262 ns, within the 5% target, and the routed
-  setup miss fell from -3.13 to -1.483 ns.
-- Placement, macros, grid, routing, antenna, power, static IR drop, LVS,
-  equivalence, constraints, exceptions and structure pass. DRC passed on the main and extra decks (density not checked).
-- The hand-off views of revision A are committed under [views/](views/),
-  with the abstract's notch left free.
+  the crossing-edge detection of the review (rows 13 and 15, serious and
+  fixed). Sign-off counts 34,498 logic cells.
+- `rtl`, `equiv`, `gatesim` (22 of 22), bench, coverage, mutants, faults and
+  the workload goal (527 shots per 1,000 cycles against 475) pass.
+- Clock-pin slew (89 ps at typical against 150 ps) and port-register skew
+  (0.243 ns in `func` against 0.5 ns, 0.233 ns in shift against 1.2 ns) pass:
+  the tree is balanced after its edits (review row 33,
+  [runs/clock_balance.rst](runs/clock_balance.rst)), and `clk_reg` lies
+  within `clk_core`'s arrivals in shift. The project's clock check no longer
+  counts SRAM clock pins as registers (row 32).
+- Hold in shift at every corner, and in `func` at slow; every scan chain
+  starts and ends on `clk_core` (row 27).
+- Setup repair's rebuffer chains are taken out (row 34); slew and
+  capacitance are repaired with a 20% margin (row 35).
+- Placement, macros, grid, routing, antenna, power (102.9 mW), static IR drop
+  (0.12% VDD, 0.08% VSS), LVS, equivalence, constraints, exceptions and
+  structure pass. DRC passes on the main and extra decks (density not
+  checked).
+- The hand-off views of both revisions are committed under [views/](views/),
+  rebuilt by this run, with the abstract's notch left free.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 
-- Setup: -1.483 ns at slow in `func`, 182 endpoints. The worst paths are the
-  walk loops' nets between the two bank columns, about 1,000 um apart.
-- Clock-pin slew at typical: 338 ps at 5 pins on two detoured leaf nets.
-- Port-register skew in `func`: 0.658 ns against 0.5 ns at the shot port.
-- Slew and capacitance: 23 and 10 misses at slow.
-- The project's clock-tree check: 2.16 ns of skew and 0.40 ns of clock-pin
-  slew at slow for `clk_core`, and 3.55 ns across both trees in shift, where
-  the `clk_reg` tree was not balanced to `clk_core`. Gate copies by region did not shorten the
-  trees, whose trunk and two gate levels set about 3 ns of insertion delay.
+- Setup: -0.900 ns at slow in `func`, 350 endpoints, -92.5 ns in all
+  (-1.483 ns in the closure run). The worst paths run from the active-edge
+  updater's `issued` counter to `issued[1]`, the table banks' address pins and
+  `address_queue`, across the channel between the two bank columns; their
+  clock skew fell from 0.91 to 0.38 ns. Three attempts did not close it; the
+  next step is an RTL register stage in each walk's cross-column path, not
+  yet made.
+- Placed setup after the tree and its repair: -0.470 ns against the 5%
+  target of -0.37 ns (-0.262 ns in the closure run, on an unbalanced tree).
+- Hold in `func` at one endpoint: -0.068 ns at fast and -0.036 ns at typical
+  (`u_edge_sorter.point_x[7]` to `from_x[7]`). No functional hold repair
+  follows the shift-mode ECO.
+- Slew and capacitance: 9 and 1 misses at slow (23 and 10 before), worst the
+  shot FIFO banks' shared `A_DIN[55]` net, routed round the stacked banks.
+- The project's clock check: `clk_core` registers at 3.203 to 3.943 ns at
+  slow after routing (skew 0.740 ns; 2.161 ns before), though the tree stage
+  balanced them to 0.214 ns on placed wires; routing spread them, and one
+  routed balance round brought them back part of the way. Insertion delay is
+  about 3.8 ns, not the 1.5 ns aimed at, set by the branches behind two clock
+  gates in series.
 - The review's row 12: every event cuts every active pair, so a U with a
   1-unit step at limits 100/50 gives a 100 by 1 shot (counted in
   `NARROW_COUNT`). Fixing it needs an 18-bit start y per pair, which the
   64-bit active-edge record lacks.
-- Revision B: the ECO ran on the closure run's final database and its sign-off gave `SIGNOFF FAIL fracture_engine_revb (not signed off): 25 passed; failed: crossings, slack, clocks, electrical, record` (crossings and record on a stale entry and a missing record row, since corrected or listed). 8 of 55,256 standard cells moved; setup -0.859 ns.
+- Revision B: REVB_OPEN
 
 ## Targets and results
 
+Revision A and B columns are the release run's sign-off figures (commit
+ad44808); the placed figure is the same run's tree stage.
+
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Setup at slow, routed (`func`) | WNS >= 0 | -1.483 ns, 182 endpoints | -0.859 ns, 96 endpoints |
-| Hold, every mode and corner | >= 0 | PASS | PASS |
-| Placed setup after tree and repair | -0.37 ns at most | -0.262 ns | - |
-| Clock-pin slew at typical | <= 150 ps | 338 ps (5 pins) | 332 ps (5 pins) |
-| Port-register skew | <= 0.5 ns (func), 1.2 ns (shift) | 0.658 ns func, shift PASS | 0.657 ns func, shift PASS |
+| Setup at slow, routed (`func`) | WNS >= 0 | -0.900 ns, 350 endpoints | REVB_SETUP |
+| Hold, every mode and corner | >= 0 | fails at 1 endpoint in `func` (-0.068 ns fast); shift PASS | REVB_HOLD |
+| Placed setup after tree and repair | -0.37 ns at most | -0.470 ns | - |
+| Clock-pin slew at typical | <= 150 ps | 89 ps | REVB_SLEW |
+| Port-register skew | <= 0.5 ns (func), 1.2 ns (shift) | 0.243 ns func, 0.233 ns shift | REVB_PORT |
+| Clock skew, project's check at slow | <= 0.3 ns | 0.740 ns | not run on B |
 | Die area | <= 4,180,000 um2 (A), <= 4,012,800 um2 (B) | 4,180,000 | 4,012,800 |
-| Cells moved by the ECO | <= a fifth of A's cells | - | 8 of 55,256 (limit 11,051) |
+| Cells moved by the ECO | <= a fifth of A's cells | - | 21 of 56,620 (limit 11,324) |
 | Shot rate on the workload | >= 475 per 1,000 cycles | 527 | same RTL |
 | Lane scaling | one lane about half of two | 527 against 779 | same RTL |
 | First shot after take | <= 12 cycles | 4 cycles on an idle lane | same RTL |
-| Logic cells | about 30,000 | 34,511 | same netlist |
+| Logic cells | about 30,000 | 34,498 | same netlist |
 | Scan chains | 8 within 10% | 8 of 973 flops, 2 lockup latches | same |
-| Static IR drop | <= 3% | 0.12% VDD, 0.08% VSS | 0.12% VDD, 0.08% VSS |
+| Static IR drop | <= 3% | 0.12% VDD, 0.08% VSS | REVB_IR |
+| Power, workload at typical | - | 102.9 mW | REVB_POWER |
 | Global-route overflow, router markers | 0 | 0, 0 | 0, 0 |
-| DRC, LVS | clean, no waiver | PASS (density not checked), LVS PASS | PASS (density not checked), LVS PASS |
+| DRC, LVS | clean, no waiver | PASS (density not checked), LVS PASS | REVB_DRC |
 
 ## Tools
 
