@@ -263,3 +263,53 @@ diagnosis and the fix.
      - -
      - -
      - clock_balance.rst
+   * - release run (commit ad44808, eight threads)
+     - 46937ac
+     - tree and its repair
+     - -0.470
+     - -84.9
+     - +0.071 (fast +0.050)
+     - -
+     - -
+     - 0.993
+     - clock_balance.rst, signoff.rst
+   * - release run
+     - 46937ac
+     - global route and repair
+     - -2.308
+     - -148.1
+     - +0.044 (fast -0.202)
+     - 0
+     - -
+     - 1.012
+     - signoff.rst
+   * - release run
+     - 46937ac
+     - detailed route, flow's extraction
+     - -1.629
+     - -161.3
+     - +0.061 (fast -0.148)
+     - 0
+     - 0 router
+     - 1.013
+     - signoff.rst
+   * - release run
+     - 46937ac
+     - routed ECO, functional mode, before its reroute
+     - -0.680
+     - -9.7
+     - +0.104 (fast +0.030)
+     - -
+     - -
+     - 1.020
+     - signoff.rst
+   * - release run
+     - 46937ac
+     - final database after both ECOs, flow's extraction (equal to sign-off's)
+     - -0.900
+     - -92.5
+     - +0.007 (fast -0.068)
+     - 0
+     - 0 router
+     - 1.021
+     - signoff.rst

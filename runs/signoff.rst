@@ -1,5 +1,159 @@
+Sign-off
+========
+
+Release run
+-----------
+
+Commit ad44808 was checked out in a worktree of its own with an empty
+``build/`` (a link to a new folder under ``/var/cache``), and built with::
+
+   make -j2 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+That runs synthesis, the layout stages, the routed ECOs, GDS, pictures and
+views of revision A, the four-state reset check, the scan shift check and
+the lane runs, then revision A's sign-off and the project's clock check, and
+side by side with them revision B's ECO, its check and its sign-off. It began
+at 16:21 UTC on 24 December and revision A's sign-off ended at 18:21. The
+worktree lies outside the project folder, so ``lock`` had no lock to compare
+with. The first attempt of this run (commits f10f4ef to c4b5405) was stopped
+in global route (``runs/clock_balance.rst``); its database was not used.
+
+Revision A, ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The verdict lines, read from its ``report.json``, in the order the checks
+ended::
+
+   N/A   lock
+   N/A   frozen
+   N/A   levels
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  faults       5 of 5 items passed, 66 s
+   PASS  placement    3 of 3 items passed, 89 s
+   PASS  crossings    6 of 6 items passed, 107 s
+   PASS  antenna      1 of 1 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  parasitics   3 of 3 items passed, 152 s
+   OPEN  electrical   11 of 19 items passed, 153 s
+   PASS  corners      12 of 12 items passed, 156 s
+   FAIL  slack        36 of 39 items passed, 162 s
+   PASS  coverage     3 of 3 items passed, 178 s
+   FAIL  clocks       13 of 15 items passed, 267 s
+   PASS  constrained  19 of 19 items passed, 270 s
+   PASS  sdc          21 of 21 items passed, 271 s
+   PASS  exceptions   3 of 3 items passed, 272 s
+   PASS  macros       15 of 15 items passed, 278 s
+   PASS  routing      6 of 6 items passed, 403 s
+   PASS  power        4 of 4 items passed, 461 s
+   PASS  gatesim      22 of 22 items passed, 489 s
+   PASS  equiv        6 of 6 items passed, 522 s
+   PASS  mutants      2 of 2 items passed, 552 s
+   PASS  ir           2 of 2 items passed, 645 s
+   PASS  rtl          7 of 7 items passed, 682 s
+   PASS  lvs          12 of 12 items passed, 709 s
+   PASS  drc          3 of 3 items passed, 2099 s
+   SIGNOFF FAIL fracture_engine (not signed off): 26 passed; failed: slack, clocks, rebuilt; open: electrical; not applicable: lock, frozen, levels, record
+
+``rebuilt`` failed because the committed views were still the closure run's,
+and ``clocks`` only on the two pending rows for clock slew and port skew,
+which nothing failed under: both pass now (89 ps at typical against 150 ps,
+0.243 ns of port skew in ``func`` against 0.5 ns). The views, the rows and
+``runs/signoff.csv`` (written by this run's ``--record``) were committed
+before the release runs below. What failed on the design:
+
+- ``slack``: setup -0.900 ns at slow in ``func``, 350 of 16,821 endpoints,
+  -92.5 ns in all, from ``u_active_edge_updater.issued[0]`` to ``issued[1]``,
+  to the table banks' address pins and to ``address_queue``. The flow's own
+  extraction of the final database read the same -0.900 ns and -92.5 ns.
+  Hold fails at one endpoint in ``func``, ``u_edge_sorter.point_x[7]`` to
+  ``from_x[7]``: -0.068 ns at fast, -0.036 ns at typical. Hold in shift passes
+  at every corner (+0.031 ns at fast).
+- ``electrical``: 9 slew and 1 capacitance misses at slow, worst the shot FIFO
+  banks' shared ``A_DIN[55]`` net at 2.245 ns against 0.595 ns.
+
+The worst paths at each mode and corner are in ``runs/paths/rev_a.txt``,
+written by ``scripts/path_excerpts.py`` from this run's reports.
+
+Other figures of the run: power 102.9 mW on the workload at typical (clock
+tree 56.7 mW), static IR drop 0.12% on ``VDD`` and 0.08% on ``VSS``, 56,620
+placed standard cells, 34,498 logic cells, utilization 44.6%.
+
+The project's clock check (``make clock-check``, extraction of the routed
+database at slow)::
+
+   clock_tree_check: clk_core in func: 13 SRAM clock pins, insertion 2.051 to 3.372 ns
+   clock_tree_check: clk_core in func: 7714 registers, insertion 3.203 to 3.943 ns (mean 3.765), skew 0.740 ns, clock-pin slew up to 0.160 ns at lane[0].u_lane_queue.memory.memory/A_CLK
+   clock_tree_check: FAIL, clk_core clock-pin slew 0.160 ns above 0.150 ns
+   clock_tree_check: FAIL, clk_core skew 0.740 ns above 0.300 ns
+   clock_tree_check: clk_reg in func: 72 registers, insertion 3.706 to 3.815 ns (mean 3.744), skew 0.109 ns, clock-pin slew up to 0.057 ns at u_register_port.reg_rdata[0]$_DFFE_PP_/CLK
+   clock_tree_check: scan_clock in shift: 7786 registers, insertion 3.203 to 3.943 ns (mean 3.765), skew 0.740 ns, clock-pin slew up to 0.160 ns at lane[0].u_lane_queue.memory.memory/A_CLK
+
+The slew bar of the project's check is taken at slow; sign-off's clock slew
+is judged at typical, where the worst clock pin reads 89 ps.
+
+REVB_SECTION
+
+Release runs
+~~~~~~~~~~~~
+
+With the new views, the record and the pending rows committed, each
+revision's configuration ran with ``--release`` from the project's own
+checkout, whose ``build/`` was pointed at the release worktree's build
+folder, so that ``lock`` compared the lock and ``rebuilt`` the committed views.
+
+Revision A at commit a67e1b5, ``signoff run signoff/fracture_engine.toml
+--release --out build/signoff/release_a -j 6``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  bench        15 of 15 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 64 s
+   PASS  placement    3 of 3 items passed, 73 s
+   PASS  crossings    6 of 6 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 115 s
+   PASS  parasitics   3 of 3 items passed, 145 s
+   FAIL  electrical   11 of 19 items passed, 148 s
+   FAIL  slack        36 of 39 items passed, 150 s
+   PASS  corners      12 of 12 items passed, 154 s
+   PASS  grid         7 of 7 items passed, 160 s
+   PASS  clocks       13 of 13 items passed, 276 s
+   PASS  constrained  19 of 19 items passed, 276 s
+   PASS  exceptions   3 of 3 items passed, 277 s
+   PASS  sdc          21 of 21 items passed, 278 s
+   PASS  routing      6 of 6 items passed, 348 s
+   PASS  power        4 of 4 items passed, 380 s
+   PASS  drc          3 of 3 items passed, 645 s
+   PASS  macros       15 of 15 items passed, 700 s
+   PASS  lvs          12 of 12 items passed, 738 s
+   PASS  ir           2 of 2 items passed, 753 s
+   PASS  gatesim      22 of 22 items passed, 754 s
+   PASS  equiv        6 of 6 items passed, 770 s
+   PASS  mutants      2 of 2 items passed, 828 s
+   PASS  rtl          7 of 7 items passed, 923 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 68 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fracture_engine (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, levels
+
+A release allows nothing open, so the pending setup, hold and electrical
+rows count as failures here. ``lock``, ``rebuilt`` (7 of 7 views equal the
+rebuild) and ``record`` (18 figures within 2% of ``runs/signoff.csv``) pass.
+
+RELEASE_B
+
 Full sign-off of the closure run
-================================
+--------------------------------
 
 The closure run (``runs/closure.rst``) built commit 46937ac from synthesis to
 GDS and views on eight threads, with the routed-ECO stage of commit 6d29bc7.

@@ -38,7 +38,9 @@ record and the pending rows were committed. The verdicts:
   port skew now pass), and `rebuilt` only because the committed views were
   the closure run's; both were corrected before the release run.
 - `make signoff`, revision B: REVB_MAKE_VERDICT
-- `--release`, revision A: RELEASE_A_VERDICT
+- `--release`, revision A (commit a67e1b5): `SIGNOFF FAIL fracture_engine (not
+  signed off): 30 passed; failed: slack, electrical; not applicable: frozen,
+  levels`. A release allows nothing open; `lock`, `rebuilt` and `record` pass.
 - `--release`, revision B: RELEASE_B_VERDICT
 - The project's clock check (`make clock-check`) fails: `clk_core` skew
   0.740 ns at slow against its 0.300 ns bar.
