@@ -20,10 +20,10 @@ reason = "the north strip goes to the neighbouring block by an ECO that moves th
 figure = "die_area_um2"
 max = 4012800
 
-# at most a fifth of revision A's 55,256 standard cells (fill aside) move
+# at most a fifth of revision A's 56,620 standard cells (fill aside, release run of commit ad44808) move
 [[goal]]
 figure = "cells_moved"
-max = 11051
+max = 11324
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
