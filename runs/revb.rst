@@ -146,3 +146,17 @@ out. The bench, gate simulation, coverage, mutants, equivalence, crossings,
 power, IR drop, ``rebuilt`` and the release bars were not run on revision B.
 A separate run with ``--only drc,lvs`` passed both on ``build/revb/final_eco.gds``
 (the SRAMs are the kit's black boxes in LVS, and density was not checked).
+
+Release run
+-----------
+
+The release run (commit ad44808, ``runs/signoff.rst``) built revision B by
+``make signoff`` on revision A's final database of the same run. 21 of 56,620
+standard cells moved (limit 11,324), and ``scripts/check_revb.py`` passed.
+Sign-off: setup -0.703 ns at slow in ``func`` (313 endpoints), hold passes in
+both modes at every corner, clock slew 89 ps at typical, port skew 0.244 ns,
+8 slew and 1 capacitance misses at slow, DRC and LVS pass, static IR drop
+0.12% on ``VDD``. Utilization is 46.2% over the core's bounding box as
+sign-off counts it, and 53% for standard cells and macros over the L of the
+die less its notch. The figures above this section belong to the earlier
+runs on the closure database.

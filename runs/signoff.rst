@@ -97,7 +97,70 @@ database at slow)::
 The slew bar of the project's check is taken at slow; sign-off's clock slew
 is judged at typical, where the worst clock pin reads 89 ps.
 
-REVB_SECTION
+Revision B, ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make revb`` ran on revision A's ``final_eco.odb`` of this run. The ECO
+cut the die to 2,090 x 1,920 um and ``scripts/check_revb.py`` reported::
+
+   PASS cells_moved: 21 of 56620 standard cells moved (0.04%, limit 11324), 0 removed by repair
+   check_revb: PASS
+
+Its sign-off (``-j 4``, beside revision A's) ended at 18:57::
+
+   N/A   lock
+   N/A   levels
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults
+   FAIL  record       0 of 1 items passed, 0 s
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 19 s
+   PASS  crossings    6 of 6 items passed, 89 s
+   PASS  antenna      1 of 1 items passed, 116 s
+   PASS  placement    3 of 3 items passed, 118 s
+   PASS  grid         7 of 7 items passed, 145 s
+   PASS  frozen       3 of 3 items passed, 234 s
+   PASS  parasitics   3 of 3 items passed, 349 s
+   OPEN  electrical   11 of 19 items passed, 349 s
+   PASS  bench        15 of 15 items passed, 350 s
+   PASS  corners      12 of 12 items passed, 350 s
+   OPEN  slack        38 of 39 items passed, 350 s
+   PASS  lvs          12 of 12 items passed, 609 s
+   PASS  routing      6 of 6 items passed, 1176 s
+   PASS  macros       15 of 15 items passed, 1320 s
+   PASS  coverage     3 of 3 items passed, 1321 s
+   PASS  power        4 of 4 items passed, 1893 s
+   PASS  drc          3 of 3 items passed, 1945 s
+   FAIL  clocks       13 of 15 items passed, 1976 s
+   PASS  constrained  19 of 19 items passed, 1976 s
+   PASS  sdc          21 of 21 items passed, 1976 s
+   PASS  exceptions   3 of 3 items passed, 1976 s
+   PASS  gatesim      22 of 22 items passed, 2003 s
+   PASS  equiv        6 of 6 items passed, 2054 s
+   PASS  ir           2 of 2 items passed, 2146 s
+   PASS  mutants      2 of 2 items passed, 2152 s
+   PASS  rtl          7 of 7 items passed, 2251 s
+   SIGNOFF FAIL fracture_engine_revb (not signed off): 26 passed; failed: clocks, rebuilt, record; open: slack, electrical; not applicable: lock, levels, faults
+
+``clocks`` and ``record`` failed only on pending rows that nothing failed
+under any more (clock slew 89 ps at typical, port skew 0.244 ns in ``func``;
+the run recorded revision B's figures in ``runs/signoff.csv``), and
+``rebuilt`` because revision B's committed views were the closure run's. What
+remains on the design: setup -0.703 ns at slow in ``func``, 313 of 16,821
+endpoints (``u_active_edge_updater.minimum_y_end[1]`` to ``minimum_y_end[11]``),
+and 8 slew and 1 capacitance misses at slow on the same nets as revision A.
+Hold passes in both modes at every corner (+0.031 ns at fast). Revision B's
+own repair runs a functional hold repair after revision A's two ECOs, which
+fits the functional hold miss of revision A being gone here; that endpoint
+was not traced further. ``frozen`` (macros, pin order, clock
+tree held from revision A's final database) and the goals (die area
+4,012,800 um2, 21 cells moved against 11,051 in the configuration of that
+commit) pass. Utilization is 46.2% over the core's bounding box as sign-off
+counts it; standard cells and macros (1.825 mm2) over the L of the die less
+its notch (3.428 mm2) make 53%. The worst paths are in ``runs/paths/rev_b.txt``.
+
 
 Release runs
 ~~~~~~~~~~~~

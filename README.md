@@ -37,7 +37,10 @@ record and the pending rows were committed. The verdicts:
   only on two pending rows that nothing failed under any more (clock slew and
   port skew now pass), and `rebuilt` only because the committed views were
   the closure run's; both were corrected before the release run.
-- `make signoff`, revision B: REVB_MAKE_VERDICT
+- `make signoff`, revision B: `SIGNOFF FAIL fracture_engine_revb (not signed
+  off): 26 passed; failed: clocks, rebuilt, record; open: slack, electrical`.
+  `clocks` and `record` failed only on stale pending rows and `rebuilt` on the
+  old views; all three were corrected before the release run.
 - `--release`, revision A (commit a67e1b5): `SIGNOFF FAIL fracture_engine (not
   signed off): 30 passed; failed: slack, electrical; not applicable: frozen,
   levels`. A release allows nothing open; `lock`, `rebuilt` and `record` pass.
@@ -95,7 +98,11 @@ Open (each stands in `signoff/pending` with its figure and cause):
   1-unit step at limits 100/50 gives a 100 by 1 shot (counted in
   `NARROW_COUNT`). Fixing it needs an 18-bit start y per pair, which the
   64-bit active-edge record lacks.
-- Revision B: REVB_OPEN
+- Revision B: setup -0.703 ns at slow in `func` (313 endpoints, the same
+  walk-loop paths) and 8 slew and 1 capacitance misses on the same nets as
+  revision A; hold passes. 21 of 56,620 standard cells moved; die
+  4,012,800 um2; utilization 46.2% over the core's bounding box, 53% over
+  the L.
 
 ## Targets and results
 
@@ -104,11 +111,11 @@ ad44808); the placed figure is the same run's tree stage.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Setup at slow, routed (`func`) | WNS >= 0 | -0.900 ns, 350 endpoints | REVB_SETUP |
-| Hold, every mode and corner | >= 0 | fails at 1 endpoint in `func` (-0.068 ns fast); shift PASS | REVB_HOLD |
+| Setup at slow, routed (`func`) | WNS >= 0 | -0.900 ns, 350 endpoints | -0.703 ns, 313 endpoints |
+| Hold, every mode and corner | >= 0 | fails at 1 endpoint in `func` (-0.068 ns fast); shift PASS | PASS |
 | Placed setup after tree and repair | -0.37 ns at most | -0.470 ns | - |
-| Clock-pin slew at typical | <= 150 ps | 89 ps | REVB_SLEW |
-| Port-register skew | <= 0.5 ns (func), 1.2 ns (shift) | 0.243 ns func, 0.233 ns shift | REVB_PORT |
+| Clock-pin slew at typical | <= 150 ps | 89 ps | 89 ps |
+| Port-register skew | <= 0.5 ns (func), 1.2 ns (shift) | 0.243 ns func, 0.233 ns shift | 0.244 ns func, 0.234 ns shift |
 | Clock skew, project's check at slow | <= 0.3 ns | 0.740 ns | not run on B |
 | Die area | <= 4,180,000 um2 (A), <= 4,012,800 um2 (B) | 4,180,000 | 4,012,800 |
 | Cells moved by the ECO | <= a fifth of A's cells | - | 21 of 56,620 (limit 11,324) |
@@ -117,10 +124,10 @@ ad44808); the placed figure is the same run's tree stage.
 | First shot after take | <= 12 cycles | 4 cycles on an idle lane | same RTL |
 | Logic cells | about 30,000 | 34,498 | same netlist |
 | Scan chains | 8 within 10% | 8 of 973 flops, 2 lockup latches | same |
-| Static IR drop | <= 3% | 0.12% VDD, 0.08% VSS | REVB_IR |
-| Power, workload at typical | - | 102.9 mW | REVB_POWER |
+| Static IR drop | <= 3% | 0.12% VDD, 0.08% VSS | 0.12% VDD, 0.08% VSS |
+| Power, workload at typical | - | 102.9 mW | 102.9 mW |
 | Global-route overflow, router markers | 0 | 0, 0 | 0, 0 |
-| DRC, LVS | clean, no waiver | PASS (density not checked), LVS PASS | REVB_DRC |
+| DRC, LVS | clean, no waiver | PASS (density not checked), LVS PASS | PASS (density not checked), LVS PASS |
 
 ## Tools
 
