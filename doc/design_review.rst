@@ -183,7 +183,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Each clock gate served registers spread across the die, so every gated branch spanned it and the tree builder delayed every other branch to the deepest. The trees carried 3.2 ns of insertion delay at slow with 119 to 125 delay buffers, and 71 registers behind one gate in the shot output's prefetch FIFO saw 368 ps of clock-pin slew at typical.
      - serious
      - The clock tree stage copies each gate for every group of at most 48 registers within 150 um and places the copy at the group's centre, builds the trunk with buffers 600 um apart, and puts a buffer at the centre of every group of sinks more than 150 um from their leaf driver.
-     - fixed for slew, open for insertion delay and skew
+     - fixed for slew; skew in row 33; insertion delay open (about 3.8 ns at slow)
      - ``scripts/clock_tree_check.tcl`` on each run (``runs/closure.rst``).
    * - 27
      - Scan chain 7 ended on a ``clk_reg`` register (``u_register_port.reg_rdata[21]``) whose clock arrives 1.8 ns before the mean in shift, which gave -1.02 ns of output hold at ``scan_out[7]`` and 1.77 ns of port skew against 1.2 ns.
@@ -225,7 +225,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The closure run's two worst setup paths had 0.91 and 1.34 ns of clock skew against them, between copies of one unit's clock gate. The tree builder balanced the gated branches with 518 delay buffers on its own model, and the tree stage's edits after it (gate drive buffers, far-sink buffers, SRAM clocks taken early, gates moved) changed the branches again; ``-delay_buffer_derate 0`` left the builder's balancing as it was.
      - serious
      - ``flow/stages/clock_balance.tcl`` takes the builder's delay buffers out and delays each early branch at its highest early tree cell, top down, on the placed wires, with chains of its own for registers beside other tree cells, and delays ``clk_reg`` to ``clk_core`` for shift. The routed ECO runs one round again on the extraction. Placed spread 2.134 ns before the pass, 0.214 ns after it; insertion delay about 3.6 ns.
-     - fixed at placement; routed figures in ``runs/signoff.rst``
+     - fixed for port skew and clock slew (0.243 ns and 89 ps in the release run); open for routed skew, 0.740 ns at slow in the project's check
      - ``runs/clock_balance.rst``; the clock check and sign-off's clock checks on the release run.
    * - 34
      - Setup repair strung up to 15 single-load ``sg13g2_buf_1`` rebuffer cells in series on the worst path (1.8 ns) and then stopped on it: -0.641 ns after the tree.
@@ -237,5 +237,5 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - After the closure run's routed ECO, sign-off's extraction found 23 slew and 10 capacitance misses on nets that the repairs had left just inside their limits on the flow's estimates, up to 30% over at sign-off.
      - serious
      - Slew and capacitance are repaired with a 20% margin at global route and in the routed ECOs of both revisions.
-     - see ``runs/signoff.rst``
-     - The electrical check of the release run.
+     - open: 9 slew and 1 capacitance misses at slow in the release run (23 and 10 before)
+     - The electrical check of the release run (``runs/signoff.rst``).
