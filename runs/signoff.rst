@@ -213,7 +213,48 @@ A release allows nothing open, so the pending setup, hold and electrical
 rows count as failures here. ``lock``, ``rebuilt`` (7 of 7 views equal the
 rebuild) and ``record`` (18 figures within 2% of ``runs/signoff.csv``) pass.
 
-RELEASE_B
+Revision B at commit 06bcc49, ``signoff run signoff/fracture_engine_revb.toml
+--release --out build/signoff/release_b -j 8``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  bench        15 of 15 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  antenna      1 of 1 items passed, 78 s
+   PASS  placement    3 of 3 items passed, 84 s
+   PASS  parasitics   3 of 3 items passed, 97 s
+   FAIL  electrical   11 of 19 items passed, 100 s
+   FAIL  slack        38 of 39 items passed, 106 s
+   PASS  crossings    6 of 6 items passed, 107 s
+   PASS  corners      12 of 12 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 138 s
+   PASS  clocks       13 of 13 items passed, 185 s
+   PASS  constrained  19 of 19 items passed, 185 s
+   PASS  exceptions   3 of 3 items passed, 186 s
+   PASS  sdc          21 of 21 items passed, 186 s
+   PASS  macros       15 of 15 items passed, 199 s
+   PASS  frozen       3 of 3 items passed, 228 s
+   PASS  routing      6 of 6 items passed, 421 s
+   PASS  power        4 of 4 items passed, 431 s
+   PASS  gatesim      22 of 22 items passed, 469 s
+   PASS  mutants      2 of 2 items passed, 567 s
+   PASS  equiv        6 of 6 items passed, 583 s
+   PASS  ir           2 of 2 items passed, 653 s
+   PASS  lvs          12 of 12 items passed, 700 s
+   PASS  rtl          7 of 7 items passed, 752 s
+   PASS  drc          3 of 3 items passed, 756 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fracture_engine_revb (not signed off): 30 passed; failed: slack, electrical; not applicable: levels, faults
+
+As for revision A, the pending setup and electrical rows fail a release;
+``lock``, ``rebuilt``, ``frozen``, ``goals`` and ``record`` pass.
+
 
 Full sign-off of the closure run
 --------------------------------

@@ -44,7 +44,9 @@ record and the pending rows were committed. The verdicts:
 - `--release`, revision A (commit a67e1b5): `SIGNOFF FAIL fracture_engine (not
   signed off): 30 passed; failed: slack, electrical; not applicable: frozen,
   levels`. A release allows nothing open; `lock`, `rebuilt` and `record` pass.
-- `--release`, revision B: RELEASE_B_VERDICT
+- `--release`, revision B (commit 06bcc49): `SIGNOFF FAIL fracture_engine_revb
+  (not signed off): 30 passed; failed: slack, electrical; not applicable:
+  levels, faults`.
 - The project's clock check (`make clock-check`) fails: `clk_core` skew
   0.740 ns at slow against its 0.300 ns bar.
 
