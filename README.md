@@ -106,6 +106,17 @@ Open (each stands in `signoff/pending` with its figure and cause):
   4,012,800 um2; utilization 46.2% over the core's bounding box, 53% over
   the L.
 
+Known weaknesses, listed and not yet mended:
+
+- The code that builds a buffer chain repeats in `clock_balance.tcl` (branch
+  chains and register chains) and, by shape, in the tree stage's far-sink
+  buffers and `remove_rebuffer_chains` (the `duplicates` tool's report). It
+  was left as it is so that the scripts stay those that built the release run.
+- The routed ECO runs its functional repairs before the shift-mode ECO, and
+  nothing repairs functional hold after the shift-mode ECO reroutes.
+- The routed ECO balances the clock in one round only, on nets whose new
+  buffers carry no parasitics until the next extraction.
+
 ## Targets and results
 
 Revision A and B columns are the release run's sign-off figures (commit
