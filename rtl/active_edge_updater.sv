@@ -149,7 +149,10 @@ module active_edge_updater (
     logic [1:0]  emit_slope;
     logic [7:0]  emit_link1;
     logic [7:0]  emit_link2;
-    logic        emit_lower;
+    logic        pending_valid;
+    logic [17:0] pending_y_end;
+    logic        pending_lower;
+    logic [17:0] minimum_now;
     logic        link2_changed;
 
     // window of the last two emitted entries
@@ -177,6 +180,10 @@ module active_edge_updater (
 
     // head reads of the next pass
     logic        all_issued;
+    logic        all_issued_next;
+    logic        all_old_popped_next;
+    logic        issue_left;
+    logic        pop_left;
     logic        current_issue;
     logic        ahead_issue;
     logic [1:0]  ahead_count;
@@ -353,7 +360,6 @@ module active_edge_updater (
     // walk the old table, even and odd entries on alternate cycles
     assign read_return = read_pipe[1];
     assign read_record = capture[read_slot_delayed[1][7:6]];
-    assign all_issued = (issued == old_count);
     assign ahead_address = ahead_count[0] ? new_second : new_head;
     assign queued_address = all_issued ? ahead_address : address_queue[0];
     assign read_address = (!all_issued && (address_count == 2'd0)) ? read_record[37:30] : queued_address;
@@ -500,7 +506,6 @@ module active_edge_updater (
     assign candidate_current = (candidate_y_start == event_y);
     assign candidate_usable = candidate_mine && candidate_current;
     assign candidate_settled = list_done || (candidate_valid && !candidate_current);
-    assign all_old_popped = (popped == old_count);
     assign queue_space = (write_count != 3'd4);
 
     // Compare all three candidate values, then select by the entry's slope. The slope
@@ -541,10 +546,8 @@ module active_edge_updater (
     // compare both sources ahead of the merge choice
     always_comb begin
         if (emit_new) begin
-            emit_lower = (candidate_y_end < minimum_y_end);
             link2_changed = (window_link2[0] != candidate_slot);
         end else begin
-            emit_lower = (old_y_end < minimum_y_end);
             link2_changed = (window_link2[0] != old_slot);
         end
     end
@@ -611,6 +614,8 @@ module active_edge_updater (
             popped <= 9'd0;
             emitted <= 9'd0;
             minimum_y_end <= Y_NONE;
+            pending_valid <= 1'b0;
+            pending_y_end <= 18'd0;
             new_head <= 8'd0;
             new_second <= 8'd0;
             retire_valid <= 1'b0;
@@ -624,12 +629,16 @@ module active_edge_updater (
                 popped <= 9'd0;
                 emitted <= 9'd0;
                 minimum_y_end <= Y_NONE;
+                pending_valid <= 1'b0;
                 window_valid[0] <= 1'b0;
                 window_valid[1] <= 1'b0;
             end else if (state == STATE_PASS) begin
                 if (take_old) begin
                     popped <= popped + 9'd1;
                 end
+                // fold the previous cycle's emitted end into the minimum
+                minimum_y_end <= minimum_now;
+                pending_valid <= emit;
                 if (emit) begin
                     emitted <= emitted + 9'd1;
                     if (emitted == 9'd0) begin
@@ -638,9 +647,7 @@ module active_edge_updater (
                     if (emitted == 9'd1) begin
                         new_second <= emit_slot;
                     end
-                    if (emit_lower) begin
-                        minimum_y_end <= emit_y_end;
-                    end
+                    pending_y_end <= emit_y_end;
                     window_valid[0] <= window_valid[1];
                     window_slot[0] <= window_slot[1];
                     window_intercept[0] <= window_intercept[1];
@@ -776,12 +783,64 @@ module active_edge_updater (
     end
 
     // pick the next event from the new table and the event list
+    // The pass's lowest end is the registered minimum or the end emitted in the
+    // cycle before, which is folded in one cycle late to keep the compare off the
+    // merge loop. No entry is emitted in a pass's last cycle, so at pass_end the
+    // minimum is complete.
+    assign pending_lower = pending_valid && (pending_y_end < minimum_y_end);
+    assign minimum_now = pending_lower ? pending_y_end : minimum_y_end;
+
     always_comb begin
-        next_event_y = minimum_y_end;
-        if (candidate_mine && (candidate_y_start < minimum_y_end)) begin
+        next_event_y = minimum_now;
+        if (candidate_mine && (candidate_y_start < minimum_now)) begin
             next_event_y = candidate_y_start;
         end
     end
+
+    // all_issued and all_old_popped come from registers (issue_left, pop_left,
+    // reset low) and equal issued == old_count and popped == old_count in
+    // every cycle: each register takes the compare of the
+    // counts' next values, which the cases below list in the priority of the
+    // blocks that update the counts. This keeps a 9-bit compare and its fanout
+    // off the walk loop and the table banks' address pins. The testbench build
+    // asserts both equalities.
+    assign all_issued = !issue_left;
+    assign all_old_popped = !pop_left;
+
+    always_comb begin
+        if (pass_end) begin
+            // issued takes ahead_count_now and popped restarts at 0
+            if (polygon_start) begin
+                all_issued_next = (ahead_count_now == 2'd0);
+                all_old_popped_next = 1'b1;
+            end else if (polygon_end) begin
+                all_issued_next = (9'(ahead_count_now) == old_count);
+                all_old_popped_next = (old_count == 9'd0);
+            end else begin
+                all_issued_next = (9'(ahead_count_now) == emitted);
+                all_old_popped_next = (emitted == 9'd0);
+            end
+        end else if (polygon_start) begin
+            // idle: the counts stay and old_count restarts at 0
+            all_issued_next = (issued == 9'd0);
+            all_old_popped_next = (popped == 9'd0);
+        end else begin
+            all_issued_next = current_issue ? (issued + 9'd1 == old_count) : all_issued;
+            all_old_popped_next = take_old ? (popped + 9'd1 == old_count) : all_old_popped;
+        end
+    end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    count_flags : assert property (@(posedge clk) disable iff (!rst_n)
+        (all_issued == (issued == old_count)) && (all_old_popped == (popped == old_count)))
+        else $error("registered count compares differ from the counts: all_issued %0d issued %0d old_count %0d all_old_popped %0d popped %0d",
+                    all_issued, issued, old_count, all_old_popped, popped);
+    // the deferred minimum is complete at pass_end only if nothing is emitted then
+    no_emit_at_pass_end : assert property (@(posedge clk) disable iff (!rst_n) !(pass_end && emit))
+        else $error("an entry was emitted in a pass's last cycle");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // End a pass in the cycle after its last entry and start the next one at
     // once, with the flush writes still queued. The pass that leaves the table
@@ -796,8 +855,12 @@ module active_edge_updater (
             event_y <= 18'd0;
             previous_y <= 18'd0;
             old_count <= 9'd0;
+            issue_left <= 1'b0;
+            pop_left <= 1'b0;
             polygon_done <= 1'b0;
         end else begin
+            issue_left <= !all_issued_next;
+            pop_left <= !all_old_popped_next;
             polygon_done <= polygon_end || (list_valid && list_ready && (list_count == 9'd0));
             if (polygon_start) begin
                 state <= STATE_PASS;
