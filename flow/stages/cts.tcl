@@ -20,6 +20,9 @@ source [file join $stage_dir sram_outputs.tcl]
 buffer_sram_outputs $sram_masters $sram_output_buffer $capture_distance
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical *memory.memory] -filter "direction == output"]]
 
+# Give each SRAM its own buffer on data nets that several SRAMs share
+buffer_shared_sram_inputs $sram_masters $sram_input_buffer {A_DIN*}
+
 # Legalize the gate copies and the moved flops
 detailed_placement
 

@@ -70,6 +70,7 @@ set gate_max_sinks 48
 set gate_max_span 150
 set gate_min_sinks 8
 set sram_output_buffer sg13g2_buf_2
+set sram_input_buffer sg13g2_buf_2
 set capture_distance 20
 # Sinks further than this from their leaf buffer get a buffer of their own. At 150 um, leaf nets
 # that the router detoured round an SRAM gave 338 ps of clock-pin slew at typical at sinks 130 um

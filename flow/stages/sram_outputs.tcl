@@ -69,3 +69,57 @@ proc buffer_sram_outputs {masters buffer_master capture_distance_um} {
     puts "SRAM output buffers: $buffers; capture flops on pin nets: $captures, moved beside the pin: $moved"
     return $buffers
 }
+
+# Buffer each SRAM's data input on a net that reaches several SRAMs
+# Banks written with the same data share one net per bit. The release run of commit ad44808 routed such
+# nets round the stacked banks to the far bank's pins, and sign-off read up to 2.245 ns of slew against
+# the views' 0.595 ns at every miss (A_DIN of the shot FIFO, vertex loader and event banks), which the
+# routed ECO's repair did not mend. Each SRAM pin on such a net gets a buffer of its own at the pin, so
+# that the shared net ends at the buffers and each pin's own net is short.
+proc buffer_shared_sram_inputs {masters buffer_master pin_pattern} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set buffers 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set sram_pins {}
+        set srams {}
+        set driven 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driven 1
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $masters && [$iterm getIoType] eq "INPUT" \
+                    && [string match $pin_pattern [[$iterm getMTerm] getName]]} {
+                lappend sram_pins $iterm
+                lappend srams [$inst getName]
+            }
+        }
+        # constant nets are handled by the tie repair
+        if {!$driven || [llength [lsort -unique $srams]] < 2} {
+            continue
+        }
+        incr nets
+        foreach iterm $sram_pins {
+            set inst [$iterm getInst]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set name "[$inst getName]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]_input"
+            set buffer [odb::dbInst_create $block $master $name]
+            set buffered [odb::dbNet_create $block "${name}_net"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffered
+            $iterm disconnect
+            $iterm connect $buffered
+            $buffer setLocation $pin_x $pin_y
+            $buffer setPlacementStatus PLACED
+            $buffer setSourceType TIMING
+            incr buffers
+        }
+    }
+    puts "SRAM input buffers: $buffers on $nets nets shared by several SRAMs"
+    return $buffers
+}
