@@ -60,6 +60,8 @@ module active_edge_updater (
 
     // event-list reader
     logic [1:0]  lists_open;
+    logic [1:0]  lists_open_next;
+    logic        busy_next;
     logic        list_take;
     logic        list_reading;
     logic [8:0]  list_remaining;
@@ -215,7 +217,38 @@ module active_edge_updater (
     logic [17:0] next_event_y;
 
     // wake on a list and stay awake while a list is open or a write waits
-    assign busy = (state != STATE_IDLE) || (lists_open != 2'd0) || (write_count != 3'd0);
+    // busy is a register that equals (state != STATE_IDLE) || (lists_open != 0)
+    // || (write_count != 0) in every cycle: it takes that term of the next
+    // state, so that the unit clock gate's enable, which reaches every copy of
+    // the gate, starts at a register. An entry leaves the write queue only
+    // when the queue holds one (write_go), so write_count's next value is zero
+    // only when nothing is pushed and no entry but the last is left. Entries
+    // are pushed only in a pass and never as the polygon ends, since its last
+    // pass emits nothing and so flushes nothing: a push implies the state term
+    // and needs no term of its own, which keeps the merge logic out of this
+    // register's input. The testbench build asserts the equality.
+    assign lists_open_next = lists_open + 2'(list_take) - 2'(polygon_end);
+    assign busy_next = polygon_start
+                    || ((state != STATE_IDLE) && !polygon_end)
+                    || (lists_open_next != 2'd0)
+                    || ((write_count - 3'(write_go)) != 3'd0);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= busy_next;
+        end
+    end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    busy_state : assert property (@(posedge clk) disable iff (!rst_n)
+        busy == ((state != STATE_IDLE) || (lists_open != 2'd0) || (write_count != 3'd0)))
+        else $error("registered busy differs from the state: busy %0d state %0d lists_open %0d write_count %0d",
+                    busy, state, lists_open, write_count);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
     assign activity = list_valid || busy || retire_valid || polygon_done || polygon_crossed;
 
     clock_gate unit_gate (
@@ -260,7 +293,7 @@ module active_edge_updater (
             list_last_pipe <= {list_last_pipe[0], list_remaining == 9'd1};
             list_slot_delayed[0] <= list_address;
             list_slot_delayed[1] <= list_slot_delayed[0];
-            lists_open <= lists_open + 2'(list_take) - 2'(polygon_end);
+            lists_open <= lists_open_next;
             if (list_take) begin
                 list_remaining <= list_count;
                 list_next_slot <= list_head;
