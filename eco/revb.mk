@@ -69,7 +69,7 @@ $(REVB_BUILD)/12_eco.odb: $(REVB_BUILD)/5_repair_route.odb
 
 revb-post: $(REVB_BUILD)/12_eco.odb
 	@if [ $(REVB_BUILD)/final_eco.odb -ot $< ]; then rm -f $(REVB_BUILD)/final_eco.odb; fi
-	$(MAKE) --no-print-directory POST_BUILD=$(REVB_BUILD) -o $< post-eco post-picture post-views
+	$(MAKE) --no-print-directory POST_BUILD=$(REVB_BUILD) POST_ECO_LAST=12_eco -o $< post-eco post-picture post-views
 
 # Hold revision B to revision A's macros, pins and cells
 revb-check: revb-post

@@ -3,7 +3,18 @@
 source [file join [file dirname [info script]] post_load.tcl]
 set input [expr {[info exists ::env(POST_ECO_INPUT)] ? $::env(POST_ECO_INPUT) : "final"}]
 set output [expr {[info exists ::env(POST_ECO_OUTPUT)] ? $::env(POST_ECO_OUTPUT) : "12_eco"}]
+# Modes: func repairs the tree's balance, slew, setup and hold under the functional constraints;
+# shift repairs hold under the shift constraints; hold repairs functional hold alone, after the shift
+# pass. The release run of commit ad44808, with no pass after the shift pass, missed functional hold by
+# 0.068 ns at fast at one endpoint where the functional pass had left +0.030 ns; the likely cause, not
+# traced to that net, is a shift hold cell that takes a scan input's load off a functional net. Hold cells add delay
+# only, so the last pass leaves shift hold as it was. The modes run in sessions of their own, since
+# reading the functional constraints after the shift constraints stopped the timer (signal 11 in
+# enqueueRefPinInputDelays).
 set mode [expr {[info exists ::env(POST_ECO_MODE)] ? $::env(POST_ECO_MODE) : "func"}]
+if {$mode ni {func shift hold}} {
+    utl::error FLW 90 "Unknown ECO mode $mode."
+}
 load_stage $input
 set_wires
 set_dont_use_cells
@@ -70,33 +81,7 @@ if {$mode eq "func"} {
         remove_rebuffer_chains 4
     }
 }
-if {$mode eq "shift"} {
-    # Balance the tree a second time on the extraction of the functional ECO
-    # One round on the routed wires brought the registers' spread from 1.356 to 0.68 ns in the release
-    # run of commit ad44808, against 0.3 ns; this pass has the extraction of that round's result. The
-    # round runs under the functional constraints, and setup is repaired after it, since a delayed
-    # branch launches later.
-    if {$eco_clock_balance} {
-        read_constraints $func_sdc
-        read_parasitics $parasitics $input
-        source [file join $stage_dir clock_balance.tcl]
-        lassign [balance_clock clk_core $clock_balance_buffer $eco_clock_balance_step clkeco2_core "" 2 0] core_low core_high
-        balance_clock clk_reg $clock_balance_buffer $eco_clock_balance_step clkeco2_reg $core_high 2 0
-        repair_timing -setup -setup_margin $setup_margin -verbose
-        read_constraints $sdc
-    }
-}
 repair_timing -hold -hold_margin $hold_margin -verbose
-if {$mode eq "shift"} {
-    # Repair functional hold after the shift-mode hold cells
-    # A hold cell on a scan input takes that load off the functional net, which then runs faster: the
-    # release run of commit ad44808 missed functional hold at one endpoint by 0.068 ns at fast after the
-    # shift pass, where the functional pass had left +0.030 ns.
-    read_constraints $func_sdc
-    repair_timing -hold -hold_margin $hold_margin -verbose
-    report_stage ${output}_func_hold
-    read_constraints $sdc
-}
 
 # Repair slew, capacitance and fanout again
 # Setup repair's rebuffering left nets of up to 19 loads against the kit's 8 on the first routed run.
