@@ -716,10 +716,15 @@ module active_edge_updater (
                 write_fifo[entry] <= '0;
             end
         end else begin
-            if (write_pushes != 2'd0) begin
+            // Write the two slots after the queue's tail in every cycle in which
+            // they are free, pushed or not: a slot past the tail is read only
+            // once a push has written it and moved the tail over it. The slot
+            // enables then come from write_count alone, and the merge choice
+            // that decides a push drives only the pointer and the count.
+            if (write_count != 3'd4) begin
                 write_fifo[write_write_pointer] <= write_entry[0];
             end
-            if (write_pushes == 2'd2) begin
+            if (write_count <= 3'd2) begin
                 write_fifo[write_write_pointer + 2'd1] <= write_entry[1];
             end
             write_write_pointer <= write_write_pointer + write_pushes;
