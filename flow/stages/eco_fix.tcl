@@ -4,15 +4,18 @@ source [file join [file dirname [info script]] post_load.tcl]
 set input [expr {[info exists ::env(POST_ECO_INPUT)] ? $::env(POST_ECO_INPUT) : "final"}]
 set output [expr {[info exists ::env(POST_ECO_OUTPUT)] ? $::env(POST_ECO_OUTPUT) : "12_eco"}]
 # Modes: func repairs the tree's balance, slew, setup and hold under the functional constraints;
-# shift repairs hold under the shift constraints; hold repairs functional hold alone, after the shift
-# pass. The release run of commit ad44808, with no pass after the shift pass, missed functional hold by
-# 0.068 ns at fast at one endpoint where the functional pass had left +0.030 ns; the likely cause, not
-# traced to that net, is a shift hold cell that takes a scan input's load off a functional net. Hold cells add delay
-# only, so the last pass leaves shift hold as it was. The modes run in sessions of their own, since
-# reading the functional constraints after the shift constraints stopped the timer (signal 11 in
-# enqueueRefPinInputDelays).
+# shift repairs hold under the shift constraints; last repairs functional setup by cell sizing and pin
+# swaps, and functional hold, on the extraction after the shift pass. The release run of commit
+# ad44808, with no pass after the shift pass, missed functional hold by 0.068 ns at fast at one
+# endpoint where the functional pass had left +0.030 ns (the likely cause, not traced to that net, is
+# a shift hold cell that takes a scan input's load off a functional net). On commit 10fe977 the
+# functional pass left -0.277 ns before its reroute and -0.594 ns on the extraction after it, with
+# 1,263 nets rerouted. Buffering fails on the routed database (RSZ-0075), so the last pass
+# sizes only. Setup sizing can speed a scan path up; the shift figures of sign-off judge that. The
+# modes run in sessions of their own, since reading the functional constraints after the shift
+# constraints stopped the timer (signal 11 in enqueueRefPinInputDelays).
 set mode [expr {[info exists ::env(POST_ECO_MODE)] ? $::env(POST_ECO_MODE) : "func"}]
-if {$mode ni {func shift hold}} {
+if {$mode ni {func shift last}} {
     utl::error FLW 90 "Unknown ECO mode $mode."
 }
 load_stage $input
@@ -80,6 +83,9 @@ if {$mode eq "func"} {
         repair_timing -setup -setup_margin $setup_margin -verbose
         remove_rebuffer_chains 4
     }
+}
+if {$mode eq "last"} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -76,7 +76,7 @@ $(POST_BUILD)/final.odb: $(POST_BUILD)/11_fill.odb $(POST_STAGES)/final.tcl
 
 # Repair the last misses on the routed database
 # Each mode is repaired under its own constraints on the flow's extraction, functional mode first,
-# then shift hold, then functional hold again, and final_eco reissues the database, DEF and netlist
+# then shift hold, then functional setup by sizing and functional hold again, and final_eco reissues the database, DEF and netlist
 # from the result.
 $(POST_BUILD)/12_eco_func.odb: $(POST_BUILD)/final.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl
 	@echo "Running $@"
@@ -88,13 +88,13 @@ $(POST_BUILD)/12_eco.odb: $(POST_BUILD)/12_eco_func.odb $(POST_STAGES)/eco_fix.t
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco_func,12_eco_func_extract)
 	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco_func POST_ECO_OUTPUT=12_eco POST_ECO_MODE=shift,12_eco)
 
-$(POST_BUILD)/12_eco_hold.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl
+$(POST_BUILD)/12_eco_last.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco,12_eco_extract)
-	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco POST_ECO_OUTPUT=12_eco_hold POST_ECO_MODE=hold,12_eco_hold)
+	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco POST_ECO_OUTPUT=12_eco_last POST_ECO_MODE=last,12_eco_last)
 
 # Revision B hands its own repaired database to this rule as POST_ECO_LAST.
-POST_ECO_LAST ?= 12_eco_hold
+POST_ECO_LAST ?= 12_eco_last
 $(POST_BUILD)/final_eco.odb: $(POST_BUILD)/$(POST_ECO_LAST).odb $(POST_STAGES)/final.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,final,POST_FINAL_INPUT=$(POST_ECO_LAST) POST_FINAL_NAME=final_eco,final_eco)
