@@ -49,16 +49,6 @@ if {$diagnosis} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
     detailed_placement
     global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion_repair_timing.rpt] {*}$allow
-
-    # Repair slew, capacitance and fanout once more on the last route
-    # Timing repair's buffers and the full route after it leave nets that no repair has seen: the
-    # global route of commit 10fe977 kept 19 slew, 11 capacitance and 8 fanout misses, and its worst
-    # path (-2.121 ns) ran through an sg13g2_nand2_1 driving 372 fF with 3.4 ns of slew to the table
-    # banks' address pins.
-    estimate_parasitics -global_routing
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
-    detailed_placement
-    global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion_final.rpt] {*}$allow
 }
 
 # Repair antennas
