@@ -57,7 +57,10 @@ if {$mode eq "func"} {
     free_test_controls
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
     read_constraints $sdc
-    repair_timing -setup -setup_margin $setup_margin -verbose
+    # Pin swaps stopped OpenROAD with signal 11 on revision A's database of commit 0e6b0db
+    # (rsz::SwapPinsMove::swapPins -> odb::dbITerm::disconnect -> grt::GlobalRouter::addDirtyNet),
+    # so this repair sizes and buffers without them.
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage ${output}_repaired
