@@ -57,10 +57,12 @@ if {$mode eq "func"} {
     free_test_controls
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
     read_constraints $sdc
-    # Pin swaps stopped OpenROAD with signal 11 on revision A's database of commit 0e6b0db
-    # (rsz::SwapPinsMove::swapPins -> odb::dbITerm::disconnect -> grt::GlobalRouter::addDirtyNet),
-    # so this repair sizes and buffers without them.
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+    # On revision A's database of commit 0e6b0db this repair stopped OpenROAD with signal 11 in the
+    # global router's callbacks at its first move: in a pin swap (grt::GlobalRouter::addDirtyNet) and,
+    # with pin swaps left out, in buffer removal (grt::GlobalRouter::getPinGridPositions). Buffering
+    # fails on a routed database anyway (RSZ-0075), so the repair sizes cells only.
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering \
+        -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage ${output}_repaired
