@@ -51,16 +51,20 @@ set pins_before [net_pins]
 # In func slew and capacitance are repaired with the test controls freed, since both modes hold them
 # constant and their nets switch between modes.
 remove_fillers
+# The global router watches every cell change once it is loaded. Without an incremental route open,
+# the repair stopped OpenROAD with signal 11 in its callback (grt::GlobalRouter::addDirtyNet) on the
+# first cell that it changed, on revision A's database of commit 0e6b0db; the routed ECO of revision
+# A opens one in the same way. The route stage reroutes the touched nets afterwards.
+global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 if {$mode eq "func"} {
     free_test_controls
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
     read_constraints $sdc
-    # On revision A's database of commit 0e6b0db this repair stopped OpenROAD with signal 11 in the
-    # global router's callbacks at its first move: in a pin swap (grt::GlobalRouter::addDirtyNet) and,
-    # with pin swaps left out, in buffer removal (grt::GlobalRouter::getPinGridPositions). Buffering
-    # fails on a routed database anyway (RSZ-0075), so the repair sizes cells only.
+    # Before the incremental route was opened, this repair stopped with signal 11 in a pin swap, in
+    # buffer removal (grt::GlobalRouter::getPinGridPositions) and in sizing. Buffering fails on a
+    # routed database anyway (RSZ-0075), so the repair sizes cells only.
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_buffering \
         -skip_gate_cloning -verbose
 }
