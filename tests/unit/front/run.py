@@ -369,7 +369,7 @@ def compile_bench(rtl_folder, lanes):
         if not os.path.exists(source):
             raise RuntimeError(f"missing source {source}")
     binary = os.path.join(BUILD, "front_tb.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-Pfront_tb.LANES={lanes}", "-s", "front_tb",
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", f"-Pfront_tb.LANES={lanes}", "-s", "front_tb",
                "-o", binary] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
