@@ -9,7 +9,8 @@ against the register-port RTL and the floorplan sizes, and rows 21 and 22
 from the testbench's mutant runs. Row 24 gives the reasoning behind the
 crossing check that fixes row 15. Rows 25 to 31 came from the sign-off of the
 first full layout and the closure runs after it, and rows 32 to 35 from the
-closure run's own sign-off.
+closure run's own sign-off, and rows 36 to 38 from the release run's
+sign-off (commit ad44808).
 
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
@@ -239,3 +240,21 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Slew and capacitance are repaired with a 20% margin at global route and in the routed ECOs of both revisions.
      - open: 9 slew and 1 capacitance misses at slow in the release run (23 and 10 before)
      - The electrical check of the release run (``runs/signoff.rst``).
+   * - 36
+     - The release run's 350 setup misses at slow (-0.900 ns) lay in the active-edge updater's walk loops: the 9-bit compares ``issued == old_count`` and ``popped == old_count`` fanned out to the table banks' read address and the merge, the pass minimum was compared behind the merge choice, the unit clock gate's enable had 2.2 ns of compare logic ahead of its fanout to every gate copy, and the merge choice enabled all 288 write-queue flops.
+     - serious
+     - Four RTL changes that keep every cycle as it was: the compares and ``busy`` come from registers that take the next state's value (asserted equal in the testbench build), the minimum takes the emitted end a cycle late, and the write queue's free slots are written whether pushed or not. Placed setup after the tree went from -0.470 to +0.061 ns; routed sign-off from -0.900 ns at 350 endpoints to -0.507 ns at one (``pending_y_end[5]``).
+     - open: one endpoint at -0.507 ns
+     - ``runs/walk_registers.rst``; the bench's assertions ``count_flags``, ``no_emit_at_pass_end`` and ``busy_state``. The bench never fills the write queue past two entries, so the slot enables at three and four entries rest on reasoning (listed there).
+   * - 37
+     - Every slew miss of the release run (9 at slow, worst 2.245 ns against 0.595 ns) was an SRAM ``A_DIN`` pin on a net shared by a pair of banks, routed round the stacked banks to the far bank's pins.
+     - serious
+     - The tree stage gives each SRAM on a shared data-input net a buffer of its own at its pin (308 buffers on 138 nets).
+     - open: one ``A_DIN`` pin is left over at slow (``u_shot_output.banks[1]`` ``A_DIN[57]``, 0.849 ns against 0.595 ns), whose own buffer is not in the final database; 8 of the release run's 9 slew misses were such pins
+     - ``buffer_shared_sram_inputs`` in ``flow/stages/sram_outputs.tcl``; sign-off's electrical check.
+   * - 38
+     - Functional hold missed at one endpoint (-0.068 ns at fast) after the shift-mode ECO, which repaired shift hold only; the functional pass before it had left +0.030 ns. Reading the functional constraints after the shift constraints in one session stopped the timer (signal 11).
+     - serious
+     - A last routed pass on a new extraction, in a session of its own, sizes for functional setup and repairs functional hold.
+     - fixed: functional hold passes at every corner
+     - ``flow/stages/eco_fix.tcl`` (``POST_ECO_MODE=last``) and sign-off's hold checks.

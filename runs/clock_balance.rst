@@ -171,3 +171,17 @@ arrivals went from 2.311 to 4.473 ns to 3.721 to 4.356 ns, with 463 buffers
 on 310 branches, and the flow's setup WNS from -1.395 to -1.275 ns before any
 repair. The new buffers' nets carry no parasitics until the next extraction,
 so the figures after the round are a little early.
+
+Run of commit 0e6b0db
+---------------------
+
+The tree stage of the run of commit 0e6b0db (``runs/walk_registers.rst``)
+balanced ``clk_core`` to 3.675 to 3.888 ns on placed wires (round 5 of its
+log). On the routed database the ECO's round read 2.904 to 3.950 ns on the
+flow's extraction, delayed 325 branches by 398 buffers, and read 3.145 to
+3.911 ns after them, on nets of which the new ones carry no parasitics. The
+project's clock check on the final database then read 3.281 to 3.961 ns at
+slow (skew 0.679 ns against 0.300 ns; 0.740 ns in the release run of
+ad44808). A second routed round was written into the shift pass and taken
+out again untried, since that session cannot read the functional
+constraints (signal 11).

@@ -160,3 +160,28 @@ both modes at every corner, clock slew 89 ps at typical, port skew 0.244 ns,
 sign-off counts it, and 53% for standard cells and macros over the L of the
 die less its notch. The figures above this section belong to the earlier
 runs on the closure database.
+
+Run of commit 0e6b0db
+---------------------
+
+Revision B was built at commit 3317906 on revision A's final database of the
+run of commit 0e6b0db (``runs/signoff.rst``). The outline stage reported 25
+rows removed, 93 north pins moved, no cell in the strip, and 0 of 57,072
+standard cells moved; ``scripts/check_revb.py`` passed every item (outline,
+13 macros in place, 93 north pins at their x in order, 118 west and notch
+pins unchanged, supply pins cut back). Its functional repair stopped
+OpenROAD with signal 11 three times, at the first change each time: in a pin
+swap, then with pin swaps left out in buffer removal, then with only sizing
+left in sizing, each inside the global router's callback for a changed cell
+(``grt::GlobalRouter::addDirtyNet`` and ``getPinGridPositions``). Opening an
+incremental global route before the repairs, as revision A's routed ECO
+does, let it run; it sizes cells only (15 cells changed in ``func`` and 13 in
+``shift``, 8 nets rerouted each).
+
+Sign-off: setup -0.470 ns at slow in ``func`` at one endpoint
+(``old_entries.head[17]`` to ``pending_y_end[5]``, -0.507 ns before the
+repair), hold passes in both modes at every corner (+0.030 ns at fast), clock
+slew 91 ps at typical, port skew 0.242 ns, 7 slew and 3 capacitance misses at
+slow on revision A's nets, DRC and LVS pass, static IR drop 0.10% on ``VDD``
+and 0.09% on ``VSS``, die 4,012,800 um2, utilization 46.1% over the core's
+bounding box as sign-off counts it.

@@ -313,3 +313,83 @@ diagnosis and the fix.
      - 0 router
      - 1.021
      - signoff.rst
+   * - walk-loop registers, first three RTL changes, SRAM input buffers
+     - fded72e
+     - after the tree and its repair (flow at 07dd2a2)
+     - -0.567
+     - -114.5
+     - +0.097 (fast +0.049)
+     - -
+     - -
+     - 1.002
+     - walk_registers.rst
+   * - the same
+     - fded72e
+     - global route and repair; stopped in detailed routing
+     - -0.930
+     - -242.9
+     - +0.033 (fast -0.088)
+     - 0
+     - -
+     - 1.020
+     - walk_registers.rst
+   * - write-queue slot enables
+     - 10fe977
+     - after the tree and its repair
+     - +0.061
+     - 0.0
+     - +0.069 (fast +0.050)
+     - -
+     - -
+     - 0.992
+     - walk_registers.rst
+   * - the same
+     - 10fe977
+     - global route and repair
+     - -2.121
+     - -18.4
+     - -0.213 (fast -0.099)
+     - 0
+     - -
+     - 1.010
+     - walk_registers.rst
+   * - last electrical repair at global route (taken out again)
+     - 10fe977
+     - global route and repair (flow at 5901505); stopped in detailed routing
+     - -2.069
+     - -5.2
+     - -0.066 (fast -0.089)
+     - 0
+     - -
+     - 1.011
+     - walk_registers.rst
+   * - write-queue slot enables
+     - 10fe977
+     - detailed route, flow's extraction
+     - -2.615
+     - -68.0
+     - -0.260 (fast -0.126)
+     - 0
+     - 0 router
+     - 1.010
+     - walk_registers.rst
+   * - the same
+     - 10fe977
+     - routed ECO, functional pass, before its reroute
+     - -0.277
+     - -0.3
+     - +0.161 (fast +0.030)
+     - -
+     - -
+     - 1.018
+     - walk_registers.rst
+   * - the same
+     - 10fe977
+     - final database after the functional, shift and last passes (flow at 0e6b0db), flow's extraction; sign-off -0.507
+     - -0.507
+     - -0.5
+     - +0.089 (fast +0.030)
+     - 0
+     - 0 router
+     - 1.020
+     - walk_registers.rst, signoff.rst

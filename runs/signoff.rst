@@ -1,8 +1,220 @@
 Sign-off
 ========
 
-Release run
------------
+Run of commit 0e6b0db
+---------------------
+
+The RTL changes and flow changes of ``runs/walk_registers.rst`` were built
+in a worktree of commit 10fe977 with an empty ``build/``::
+
+   make -j2 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+That build was stopped in the routed ECO's pass after the shift pass, whose
+first form repaired hold only, the worktree was
+checked out at commit 0e6b0db, whose scripts add the ECO's last pass and
+change none of the commands before it, the two ECO scripts' dates were set
+back so that make kept the passes already built, and the same command built
+on from the last pass. Revision B's repair then stopped OpenROAD with
+signal 11 three times in the global router's callbacks (a pin swap, buffer
+removal, sizing); commits df45efc, f8152d4 and 3317906 change
+``eco/revb_repair.tcl`` alone, and ``make revb-signoff POST_THREADS=8
+REVB_SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` built and signed off revision B
+at 3317906. The result is not one clean build of a single commit.
+
+Revision A, ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        15 of 15 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  antenna      1 of 1 items passed, 82 s
+   PASS  placement    3 of 3 items passed, 102 s
+   PASS  crossings    6 of 6 items passed, 106 s
+   PASS  grid         7 of 7 items passed, 133 s
+   PASS  parasitics   3 of 3 items passed, 149 s
+   OPEN  electrical   9 of 19 items passed, 153 s
+   FAIL  slack        38 of 40 items passed, 156 s
+   PASS  corners      12 of 12 items passed, 157 s
+   PASS  coverage     3 of 3 items passed, 175 s
+   PASS  clocks       13 of 13 items passed, 239 s
+   PASS  constrained  19 of 19 items passed, 239 s
+   PASS  exceptions   3 of 3 items passed, 240 s
+   PASS  sdc          21 of 21 items passed, 240 s
+   PASS  macros       15 of 15 items passed, 313 s
+   PASS  routing      6 of 6 items passed, 372 s
+   PASS  power        4 of 4 items passed, 404 s
+   PASS  gatesim      22 of 22 items passed, 472 s
+   PASS  mutants      2 of 2 items passed, 540 s
+   PASS  equiv        6 of 6 items passed, 545 s
+   PASS  ir           2 of 2 items passed, 629 s
+   PASS  lvs          12 of 12 items passed, 644 s
+   PASS  rtl          7 of 7 items passed, 699 s
+   PASS  drc          3 of 3 items passed, 1926 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 77 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fracture_engine (not signed off): 27 passed; failed: slack, rebuilt; open: electrical; not applicable: lock, frozen, levels, record
+
+``lock`` is not applicable in a worktree outside the project's folder, which
+has no lock beside it. ``rebuilt`` failed only because the committed views
+were the release run's of ad44808, and ``slack`` also on the functional hold
+row that nothing failed under any more; the new views, the record and the
+pending rows were committed as e816903. What remains on the design: setup
+-0.507 ns at slow in ``func`` at one of 16,834 endpoints
+(``u_active_edge_updater.old_entries.head[13]`` to ``pending_y_end[5]``),
+and 7 slew and 4 capacitance misses at slow in both modes (worst ``_60618_``
+driving ``u_edge_sorter.point_x[14]``, 349.6 fF and 4.483 ns; one SRAM pin,
+``u_shot_output.banks[1]`` ``A_DIN[57]``, 0.849 ns against 0.595 ns). Hold
+passes in both modes at every corner (worst +0.030 ns at fast). Mutants: 29
+of 30 and 18 of 20 in control logic (``runs/verification.rst``). The
+project's clock check, run after sign-off by the same target, failed:
+``clk_core`` 3.281 to 3.961 ns at slow (skew 0.679 ns), clock-pin slew
+0.161 ns at ``lane[0].u_lane_queue``'s SRAM clock pin.
+
+Revision A, ``--release``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the project's checkout at commit e816903, with ``build/`` pointed at the
+run's build folder, ``signoff run signoff/fracture_engine.toml --release --out
+build/signoff/release_a -j 8``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  bench        15 of 15 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  antenna      1 of 1 items passed, 73 s
+   PASS  placement    3 of 3 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 102 s
+   PASS  crossings    6 of 6 items passed, 105 s
+   PASS  coverage     3 of 3 items passed, 111 s
+   PASS  parasitics   3 of 3 items passed, 134 s
+   FAIL  electrical   9 of 19 items passed, 135 s
+   PASS  corners      12 of 12 items passed, 138 s
+   FAIL  slack        38 of 39 items passed, 139 s
+   PASS  macros       15 of 15 items passed, 227 s
+   PASS  constrained  19 of 19 items passed, 228 s
+   PASS  clocks       13 of 13 items passed, 228 s
+   PASS  sdc          21 of 21 items passed, 228 s
+   PASS  exceptions   3 of 3 items passed, 228 s
+   PASS  routing      6 of 6 items passed, 356 s
+   PASS  power        4 of 4 items passed, 474 s
+   PASS  gatesim      22 of 22 items passed, 551 s
+   PASS  lvs          12 of 12 items passed, 654 s
+   PASS  equiv        6 of 6 items passed, 658 s
+   PASS  drc          3 of 3 items passed, 670 s
+   PASS  mutants      2 of 2 items passed, 699 s
+   PASS  ir           2 of 2 items passed, 699 s
+   PASS  rtl          7 of 7 items passed, 820 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 63 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fracture_engine (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, levels
+
+Revision B, ``make revb-signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_revb.py`` passed every item, with 0 of 57,072 standard cells
+moved (``runs/revb.rst``). Sign-off at commit 3317906::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        15 of 15 items passed, 21 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  antenna      1 of 1 items passed, 81 s
+   PASS  placement    3 of 3 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 98 s
+   OPEN  electrical   9 of 19 items passed, 100 s
+   PASS  corners      12 of 12 items passed, 101 s
+   OPEN  slack        38 of 39 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  crossings    6 of 6 items passed, 111 s
+   PASS  grid         7 of 7 items passed, 118 s
+   PASS  constrained  19 of 19 items passed, 191 s
+   PASS  clocks       13 of 13 items passed, 192 s
+   PASS  sdc          21 of 21 items passed, 192 s
+   PASS  exceptions   3 of 3 items passed, 193 s
+   PASS  frozen       3 of 3 items passed, 245 s
+   PASS  macros       15 of 15 items passed, 304 s
+   PASS  power        4 of 4 items passed, 364 s
+   PASS  routing      6 of 6 items passed, 388 s
+   PASS  gatesim      22 of 22 items passed, 408 s
+   PASS  mutants      2 of 2 items passed, 474 s
+   PASS  equiv        6 of 6 items passed, 486 s
+   PASS  ir           2 of 2 items passed, 564 s
+   PASS  lvs          12 of 12 items passed, 625 s
+   PASS  rtl          7 of 7 items passed, 636 s
+   PASS  drc          3 of 3 items passed, 1979 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fracture_engine_revb (not signed off): 27 passed; failed: rebuilt; open: slack, electrical; not applicable: lock, levels, faults, record
+
+``rebuilt`` failed only because the committed views were the release run's
+of ad44808; the new views, the record and the pending rows were committed as
+4890538. What remains: setup -0.470 ns at slow in ``func`` at one endpoint
+(``old_entries.head[17]`` to ``pending_y_end[5]``) and 7 slew and 3
+capacitance misses at slow on revision A's nets. Hold passes in both modes at
+every corner (+0.030 ns at fast). The worst paths of both revisions are in
+``runs/paths/rev_a.txt`` and ``rev_b.txt``.
+
+Revision B, ``--release``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the project's checkout at commit 4890538, ``signoff run
+signoff/fracture_engine_revb.toml --release --out build/signoff/release_b -j 8``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  bench        15 of 15 items passed, 23 s
+   PASS  antenna      1 of 1 items passed, 76 s
+   PASS  placement    3 of 3 items passed, 96 s
+   PASS  parasitics   3 of 3 items passed, 100 s
+   FAIL  electrical   9 of 19 items passed, 106 s
+   PASS  corners      12 of 12 items passed, 107 s
+   FAIL  slack        38 of 39 items passed, 108 s
+   PASS  crossings    6 of 6 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  constrained  19 of 19 items passed, 189 s
+   PASS  clocks       13 of 13 items passed, 190 s
+   PASS  sdc          21 of 21 items passed, 191 s
+   PASS  exceptions   3 of 3 items passed, 191 s
+   PASS  macros       15 of 15 items passed, 211 s
+   PASS  frozen       3 of 3 items passed, 246 s
+   PASS  power        4 of 4 items passed, 377 s
+   PASS  routing      6 of 6 items passed, 393 s
+   PASS  gatesim      22 of 22 items passed, 402 s
+   PASS  mutants      2 of 2 items passed, 555 s
+   PASS  equiv        6 of 6 items passed, 568 s
+   PASS  ir           2 of 2 items passed, 591 s
+   PASS  lvs          12 of 12 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 686 s
+   PASS  rtl          7 of 7 items passed, 717 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fracture_engine_revb (not signed off): 30 passed; failed: slack, electrical; not applicable: levels, faults
+
+Release run of commit ad44808
+-----------------------------
 
 Commit ad44808 was checked out in a worktree of its own with an empty
 ``build/`` (a link to a new folder under ``/var/cache``), and built with::

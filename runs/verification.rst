@@ -345,6 +345,32 @@ figures are estimates and the flow's synthesis was not run.
      - not mapped
      - the malformed increment takes a 2-bit addend
 
+Walk-loop registers
+-------------------
+
+Four RTL changes in the active-edge updater (commits f2279c9, fded72e and
+10fe977, ``runs/walk_registers.rst``) keep every cycle of the design as it
+was; the workload still takes 31,512 cycles. The testbench build asserts
+three of them in every cycle (``count_flags``, ``no_emit_at_pass_end``,
+``busy_state``). Each assertion was seen to fail: ``count_flags`` on a
+version whose flags reset to 1 and on the pass-end case forced to 1,
+``busy_state`` on the state term without its ``polygon_end`` condition.
+Two more edits to ``busy``'s next value were not caught: dropping the
+``write_count`` term, which at a polygon's end is always already zero in the
+eleven runs, and dropping the push term, which the design never needs and
+which was taken out. The fourth change, the write queue's slot enables, is
+not asserted; with its enables wrong at three or four entries the eleven
+runs still pass, since no run fills the queue past two entries.
+
+The sign-off run of commit 0e6b0db (RTL of 10fe977) caught 29 of 30 drawn
+mutants and 18 of 20 in control logic (19 of 20 before). The survivors are
+9 and 96 above, and 103, which removes the reset of ``busy``. ``busy`` is
+0 in the reset state, and takes its next value from flops that are all in
+reset, at the first edge of the unit clock, which runs while ``busy`` is 1;
+so the mutant shows only in the first cycle after a reset shorter than one
+clock edge, in a flag that no port reads in that cycle. No test was added
+for it.
+
 Not run or not covered
 ----------------------
 

@@ -7,8 +7,8 @@ rebuild (`[[rebuilt]]`). GDS, netlists and SPEF are built, never committed.
 
 | Folder | Written by | Layout commit | Run |
 |---|---|---|---|
-| `rev_a` | `make post-views` | ad44808 (RTL of 46937ac) | release run, `runs/signoff.rst` |
-| `rev_b` | `make revb` | ad44808, revision B's ECO on revision A's final database of the same run | release run, `runs/signoff.rst` and `runs/revb.rst` |
+| `rev_a` | `make post-views` | 0e6b0db (RTL of 10fe977) | run of commit 0e6b0db, `runs/signoff.rst` |
+| `rev_b` | `make revb` | 3317906, revision B's ECO on revision A's final database of the run of commit 0e6b0db | that run, `runs/signoff.rst` and `runs/revb.rst` |
 
 | File | View |
 |---|---|
