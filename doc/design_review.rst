@@ -250,7 +250,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Every slew miss of the release run (9 at slow, worst 2.245 ns against 0.595 ns) was an SRAM ``A_DIN`` pin on a net shared by a pair of banks, routed round the stacked banks to the far bank's pins.
      - serious
      - The tree stage gives each SRAM on a shared data-input net a buffer of its own at its pin (308 buffers on 138 nets).
-     - open: one ``A_DIN`` pin is left over at slow (``u_shot_output.banks[1]`` ``A_DIN[57]``, 0.849 ns against 0.595 ns), whose own buffer is not in the final database; 8 of the release run's 9 slew misses were such pins
+     - open: one ``A_DIN`` pin is left over at slow (``u_shot_output.banks[1]`` ``A_DIN[57]``, 0.849 ns against 0.595 ns), whose own buffer is not in the final database; all 9 of the release run's slew misses at slow were such pins
      - ``buffer_shared_sram_inputs`` in ``flow/stages/sram_outputs.tcl``; sign-off's electrical check.
    * - 38
      - Functional hold missed at one endpoint (-0.068 ns at fast) after the shift-mode ECO, which repaired shift hold only; the functional pass before it had left +0.030 ns. Reading the functional constraints after the shift constraints in one session stopped the timer (signal 11).
