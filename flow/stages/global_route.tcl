@@ -24,6 +24,14 @@ set allow [expr {$diagnosis ? "-allow_congestion" : ""}]
 set iterations [expr {$diagnosis ? 20 : 100}]
 pin_access
 global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion.rpt] -verbose {*}$allow
+
+# Drive the nets that the route takes round an SRAM, and route again (detours.tcl)
+source [file join $stage_dir detours.tcl]
+lassign [drive_detoured_nets $detour_min_length $detour_ratio $detour_extra $detour_buffer $detour_inverter] resized buffered
+if {$resized + $buffered > 0} {
+    detailed_placement
+    global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion_detours.rpt] {*}$allow
+}
 estimate_parasitics -global_routing
 report_stage global_route
 

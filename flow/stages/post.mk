@@ -58,7 +58,7 @@ $(POST_BUILD)/8_shift_hold.odb: $(POST_BUILD)/8_repair_timing.odb $(POST_STAGES)
 	@echo "Running $@"
 	@$(call POST_RUN,shift_hold,,8_shift_hold)
 
-$(POST_BUILD)/9_global_route.odb: $(POST_BUILD)/8_shift_hold.odb $(POST_STAGES)/global_route.tcl
+$(POST_BUILD)/9_global_route.odb: $(POST_BUILD)/8_shift_hold.odb $(POST_STAGES)/global_route.tcl $(POST_STAGES)/detours.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,global_route,,9_global_route)
 

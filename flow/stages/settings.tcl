@@ -77,6 +77,15 @@ set capture_distance 20
 # from their buffer (closure run).
 set clock_leaf_reach 80
 
+# Nets that the global route detours round an SRAM (detours.tcl): guides at least this long, in um,
+# and longer than the ratio times the pins' half-perimeter plus the extra length, in um. Their weak
+# drivers are resized to, or buffered by, these cells.
+set detour_min_length 400
+set detour_ratio 2.0
+set detour_extra 200
+set detour_buffer sg13g2_buf_8
+set detour_inverter sg13g2_inv_8
+
 # Slew and capacitance margin of the repairs on routed and global-route parasitics, in percent
 # Sign-off's extraction read up to 30% more on nets that the closure run's repairs had left just
 # inside their limits, and 23 slew and 10 capacitance misses were left.
