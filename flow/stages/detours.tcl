@@ -3,7 +3,8 @@
 # a driver and a load placed on either side of a bank (785 um wide) look 130 to 270 um apart, while
 # the router takes the net round the bank's end. On the run of commit 0e6b0db, sign-off's one setup
 # miss (-0.507 ns, pending_y_end[5]) ended on such a net, _63579_ (a21oi_2) driving 288 fF with
-# 1.86 ns of slew, and all 7 slew and 4 capacitance misses were such nets or a shared SRAM input.
+# 1.86 ns of slew, and all 7 slew and 4 capacitance misses were such nets, among them an SRAM data
+# input (u_shot_output.banks[1] A_DIN[57]) that a repair buffer on the far side of its bank drove.
 # repair_design on global-route parasitics finds them but rebuffers on the straight Steiner tree,
 # so it leaves them. This pass finds them from the global route's guides (total guide length
 # against the pins' half-perimeter) and gives each weak driver a strong one: a buffer or inverter
@@ -77,7 +78,8 @@ proc drive_detoured_nets {min_um ratio extra_um strong_buffer strong_inverter} {
     if {$buffer_master eq "NULL" || $inverter_master eq "NULL"} {
         utl::error FLW 91 "Missing master $strong_buffer or $strong_inverter."
     }
-    set strong_pattern "^([regsub -all {_[0-9]+$} $strong_buffer {}]|[regsub -all {_[0-9]+$} $strong_inverter {}])_(4|8|16)\$"
+    # A buf_4 on such a net gave an SRAM data pin 0.849 ns of slew against 0.595 ns (run of 0e6b0db).
+    set strong_pattern "^([regsub -all {_[0-9]+$} $strong_buffer {}]|[regsub -all {_[0-9]+$} $strong_inverter {}])_(8|16)\$"
     set resized 0
     set buffered 0
     foreach found [find_detoured_nets $min_um $ratio $extra_um $strong_pattern] {

@@ -63,9 +63,6 @@ proc buffer_sram_outputs {masters buffer_master capture_distance_um} {
             $buffer setLocation $pin_x $pin_y
             $buffer setPlacementStatus PLACED
             $buffer setSourceType TIMING
-            # Later repairs must neither remove nor resize it: on the run of commit 0e6b0db one
-            # such buffer was gone from the final database and its pin missed the slew limit.
-            $buffer setDoNotTouch 1
             incr buffers
         }
     }
@@ -120,9 +117,6 @@ proc buffer_shared_sram_inputs {masters buffer_master pin_pattern} {
             $buffer setLocation $pin_x $pin_y
             $buffer setPlacementStatus PLACED
             $buffer setSourceType TIMING
-            # Later repairs must neither remove nor resize it: on the run of commit 0e6b0db one
-            # such buffer was gone from the final database and its pin missed the slew limit.
-            $buffer setDoNotTouch 1
             incr buffers
         }
     }
