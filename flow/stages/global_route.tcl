@@ -57,6 +57,15 @@ if {$diagnosis} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
     detailed_placement
     global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion_repair_timing.rpt] {*}$allow
+
+    # Drive the nets that the repair and its reroute left detoured, and route again
+    # On the first run with the pass above (commit 44dd3c1), 47 such nets were left after the repair,
+    # among them the worst path's place18001 (buf_1, 448 fF, 2.1 ns), and setup stayed at -1.055 ns.
+    lassign [drive_detoured_nets $detour_min_length $detour_ratio $detour_extra $detour_buffer $detour_inverter] resized buffered
+    if {$resized + $buffered > 0} {
+        detailed_placement
+        global_route -congestion_iterations $iterations -congestion_report_file [file join $build_dir 9_congestion_detours_repaired.rpt] {*}$allow
+    }
 }
 
 # Repair antennas
