@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] post_load.tcl]
 set input [expr {[info exists ::env(POST_ECO_INPUT)] ? $::env(POST_ECO_INPUT) : "final"}]
 set output [expr {[info exists ::env(POST_ECO_OUTPUT)] ? $::env(POST_ECO_OUTPUT) : "12_eco"}]
 # Modes: func repairs the tree's balance, slew, setup and hold under the functional constraints;
-# shift repairs hold under the shift constraints; last repairs functional setup by cell sizing and pin
-# swaps, and functional hold, on the extraction after the shift pass. The release run of commit
+# shift repairs hold under the shift constraints; last balances the tree a second time and repairs
+# functional setup by cell sizing and pin swaps, and functional hold, on the extraction after the
+# shift pass. The release run of commit
 # ad44808, with no pass after the shift pass, missed functional hold by 0.068 ns at fast at one
 # endpoint where the functional pass had left +0.030 ns (the likely cause, not traced to that net, is
 # a shift hold cell that takes a scan input's load off a functional net). On commit 10fe977 the
@@ -85,6 +86,14 @@ if {$mode eq "func"} {
     }
 }
 if {$mode eq "last"} {
+    # A second balance round, on the extraction that holds the first round's buffers
+    # On the run of commit 0e6b0db's database this took the project's clock check from 0.679 to
+    # 0.317 ns of clk_core skew, and the SRAM clock-pin slew from 0.161 to 0.142 ns.
+    if {$eco_clock_balance} {
+        source [file join $stage_dir clock_balance.tcl]
+        lassign [balance_clock clk_core $clock_balance_buffer $eco_clock_balance_step clklast_core "" 2 0] core_low core_high
+        balance_clock clk_reg $clock_balance_buffer $eco_clock_balance_step clklast_reg $core_high 2 0
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
