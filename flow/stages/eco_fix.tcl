@@ -94,6 +94,10 @@ if {$mode eq "last"} {
         lassign [balance_clock clk_core $clock_balance_buffer $eco_clock_balance_step clklast_core "" 2 0] core_low core_high
         balance_clock clk_reg $clock_balance_buffer $eco_clock_balance_step clklast_reg $core_high 2 0
     }
+    # SRAM inputs that the routed nets reach with too much slew get a buffer at the pin (sram_pins.tcl),
+    # with the slew and capacitance margin of the repairs: 0.476 ns against the views' 0.595 ns.
+    source [file join $stage_dir sram_pins.tcl]
+    buffer_slow_sram_inputs $sram_input_buffer [expr {$sram_input_slew_limit * (1.0 - $electrical_margin / 100.0)}]
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
