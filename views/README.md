@@ -7,8 +7,8 @@ rebuild (`[[rebuilt]]`). GDS, netlists and SPEF are built, never committed.
 
 | Folder | Written by | Layout commit | Run |
 |---|---|---|---|
-| `rev_a` | `make post-views` | 0e6b0db (RTL of 10fe977) | run of commit 0e6b0db, `runs/signoff.rst` |
-| `rev_b` | `make revb` | 3317906, revision B's ECO on revision A's final database of the run of commit 0e6b0db | that run, `runs/signoff.rst` and `runs/revb.rst` |
+| `rev_a` | `make post-views` | f7757b9 (RTL of 10fe977) | run of commit f7757b9, `runs/detours.rst` and `runs/signoff.rst` |
+| `rev_b` | `make revb` | f7757b9, revision B's ECO on revision A's final database of the run of commit f7757b9 | that run, `runs/signoff.rst` and `runs/revb.rst` |
 
 | File | View |
 |---|---|
