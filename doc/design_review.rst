@@ -250,7 +250,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Every slew miss of the release run (9 at slow, worst 2.245 ns against 0.595 ns) was an SRAM ``A_DIN`` pin on a net shared by a pair of banks, routed round the stacked banks to the far bank's pins.
      - serious
      - The tree stage gives each SRAM on a shared data-input net a buffer of its own at its pin (308 buffers on 138 nets).
-     - open: one ``A_DIN`` pin is left over at slow (``u_shot_output.banks[1]`` ``A_DIN[57]``, 0.849 ns against 0.595 ns), whose own buffer is not in the final database; all 9 of the release run's slew misses at slow were such pins
+     - fixed: no slew miss is left (run of commit f7757b9). The ``A_DIN[57]`` miss of the run of commit 0e6b0db was a detoured net, not a removed buffer (row 39)
      - ``buffer_shared_sram_inputs`` in ``flow/stages/sram_outputs.tcl``; sign-off's electrical check.
    * - 38
      - Functional hold missed at one endpoint (-0.068 ns at fast) after the shift-mode ECO, which repaired shift hold only; the functional pass before it had left +0.030 ns. Reading the functional constraints after the shift constraints in one session stopped the timer (signal 11).
@@ -258,3 +258,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - A last routed pass on a new extraction, in a session of its own, sizes for functional setup and repairs functional hold.
      - fixed: functional hold passes at every corner
      - ``flow/stages/eco_fix.tcl`` (``POST_ECO_MODE=last``) and sign-off's hold checks.
+   * - 39
+     - Nets between a driver and a load on either side of an SRAM bank (785 um wide) look 130 to 270 um long to every stage before global routing, which times a Steiner tree straight across the bank, while the router takes them round the bank's end (about 1 mm). The last setup miss of the run of commit 0e6b0db (``_63579_`` driving 288 fF with 1.86 ns of slew into ``pending_y_end[5]``) and all its slew and capacitance misses were such nets; global route's ``repair_design`` rebuffered them on the straight tree and left them.
+     - serious
+     - At global route, after the first route and again after the repair's last route, each weak driver of a net whose guides exceed twice the pins' half-perimeter plus 200 um is resized to size 8 or gets a ``sg13g2_buf_8`` beside it. The routed ECO's last pass buffers each SRAM input still over 0.476 ns at the pin.
+     - fixed for slew and capacitance (0 misses); global-route setup -2.121 to -0.667 ns, sign-off setup -0.507 ns at 1 endpoint to -0.120 ns at 4 (open, other cause: a hold delay cell on a shared driver)
+     - ``flow/stages/detours.tcl``, ``flow/stages/sram_pins.tcl``, ``runs/detours.rst``; sign-off's electrical and slack checks.

@@ -185,3 +185,40 @@ slow (skew 0.679 ns against 0.300 ns; 0.740 ns in the release run of
 ad44808). A second routed round was written into the shift pass and taken
 out again untried, since that session cannot read the functional
 constraints (signal 11).
+
+Run of commit f7757b9
+---------------------
+
+The routed ECO's last pass now runs a second balance round, under the
+functional constraints in its own session (commit b376fd9,
+``runs/detours.rst``). On the run of commit 0e6b0db's shift-pass database it
+took the project's clock check from 0.679 to 0.317 ns of skew. In the run of
+commit f7757b9, from the flow's logs (extraction before each round; the
+figures after a round count the new buffers' nets without parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``clk_core`` before
+     - Branches delayed
+     - ``clk_core`` after
+   * - Tree stage, placed wires (round 5 of its log)
+     - -
+     - -
+     - 3.675 to 3.888 ns
+   * - Routed ECO, functional pass
+     - 2.902 to 4.151 ns
+     - 365, by 441 buffers
+     - 3.024 to 4.111 ns
+   * - Routed ECO, last pass
+     - 3.284 to 4.078 ns
+     - 367, by 380 buffers
+     - 3.532 to 4.072 ns
+
+The project's clock check on the final database then read 3.716 to
+4.109 ns at slow (skew 0.393 ns against 0.300 ns) and clock-pin slew 0.150 ns
+at ``lane[0].u_lane_queue``'s SRAM clock pin, just over 0.150 ns;
+``clk_reg`` 3.970 to 4.093 ns (0.124 ns). The routed spread before the first
+round (1.25 ns) is wider than on the run of commit 0e6b0db (1.05 ns); a third
+round was not run.

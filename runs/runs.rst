@@ -393,3 +393,53 @@ diagnosis and the fix.
      - 0 router
      - 1.020
      - walk_registers.rst, signoff.rst
+   * - detour pass after the first global route
+     - 10fe977
+     - global route, repaired (flow at 44dd3c1)
+     - -1.055
+     - -6.3
+     - -0.046 (fast -0.180)
+     - 0
+     - -
+     - 1.022
+     - detours.rst
+   * - and again after the repair's last route
+     - 10fe977
+     - global route, repaired (flow at 5325826)
+     - -0.667
+     - -8.0
+     - -0.471 (fast -0.208)
+     - 0
+     - -
+     - 1.023
+     - detours.rst
+   * - the same
+     - 10fe977
+     - detailed route, flow's extraction
+     - -0.450
+     - -16.3
+     - -0.519 (fast -0.229)
+     - 0
+     - 0 router
+     - 1.023
+     - detours.rst
+   * - the same
+     - 10fe977
+     - routed ECO, last pass with the second balance round and SRAM pin buffers, before its reroute (flow at f7757b9)
+     - -0.004
+     - -0.0
+     - +0.088 (fast +0.031)
+     - -
+     - -
+     - 1.037
+     - detours.rst
+   * - the same
+     - 10fe977
+     - final database (flow at f7757b9), flow's extraction; sign-off -0.120
+     - -0.120
+     - -0.2
+     - +0.062 (fast +0.003)
+     - 0
+     - 0 router
+     - 1.037
+     - detours.rst, signoff.rst
