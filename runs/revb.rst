@@ -185,3 +185,39 @@ slew 91 ps at typical, port skew 0.242 ns, 7 slew and 3 capacitance misses at
 slow on revision A's nets, DRC and LVS pass, static IR drop 0.10% on ``VDD``
 and 0.09% on ``VSS``, die 4,012,800 um2, utilization 46.1% over the core's
 bounding box as sign-off counts it.
+
+Run of commit f7757b9
+---------------------
+
+Revision B was built by the same ``make -j2 signoff`` command as revision A,
+on revision A's final database of the run of commit f7757b9
+(``runs/detours.rst``, ``runs/signoff.rst``). The outline stage::
+
+   North edge moves from 2000.0 to 1920.0 um
+   Revision A standard cells, fill aside: 58147
+   Rows removed: 25, top row now ends at 1916.46 um
+   Supply shapes removed: 2002, of which cut back and kept: 42
+   North pins moved: 93
+   Cells in the strip: 0
+   Standard cells moved: 0 of 58147 (0.00%), mean displacement 0.0 um, largest 0.0 um
+   Nets to reroute: 91, of which 6 only cross the strip
+
+``scripts/check_revb.py`` passed. The rerouted database timed as revision A
+did (slow setup -0.120 ns, fast hold +0.003 ns, the flow's extraction). The
+repair sized 24 cells in ``func`` and 13 in ``shift`` (20 nets rerouted
+each) and read +0.035 ns of setup and +0.037 ns of fast hold on its final
+extraction; sign-off read the same (+0.035 ns, ``emitted[6]`` to ``busy``;
++0.037 ns). Sign-off counts 2 of 58,147 standard cells moved (the outline
+stage moved none; two resized cells moved in legalization), die
+4,012,800 um2, utilization 46.6% over the core's bounding box. Slew and
+capacitance have no miss. The verdicts are in ``runs/signoff.rst``.
+
+Revision B's sizing closed the four paths that revision A's last pass left
+at -0.120 ns, on a database whose reroute touched 20 nets, where revision A's
+last pass rerouted 809. The same sizing as a fourth routed pass on revision
+A (mode ``size`` of a scratch copy of ``eco_fix.tcl``, on this run's
+``12_eco_last``) reached -0.016 ns in its first iterations and then stopped
+with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'fanout30902/X' and net 'net30901'``; revision B's repair script opens the
+incremental route differently (``eco/revb_repair.tcl``). It is not part of
+the flow.

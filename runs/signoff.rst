@@ -1,6 +1,222 @@
 Sign-off
 ========
 
+Run of commit f7757b9
+---------------------
+
+The flow changes of ``runs/detours.rst`` were built in a worktree started at
+commit 588d5db with an empty ``build/`` and moved forward to commit f7757b9
+as each fix landed, before the stage that it changes (``runs/detours.rst``
+lists each move); every stage was built from inputs equal in content to
+commit f7757b9's. The command, run again after each move::
+
+   make -j2 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+Revision A, ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  bench        15 of 15 items passed, 17 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 58 s
+   PASS  placement    3 of 3 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  crossings    6 of 6 items passed, 84 s
+   PASS  parasitics   3 of 3 items passed, 106 s
+   FAIL  electrical   19 of 20 items passed, 108 s
+   OPEN  slack        38 of 39 items passed, 110 s
+   PASS  corners      12 of 12 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 133 s
+   PASS  macros       15 of 15 items passed, 182 s
+   PASS  clocks       13 of 13 items passed, 184 s
+   PASS  constrained  19 of 19 items passed, 184 s
+   PASS  sdc          21 of 21 items passed, 185 s
+   PASS  exceptions   3 of 3 items passed, 185 s
+   PASS  routing      6 of 6 items passed, 442 s
+   PASS  power        4 of 4 items passed, 522 s
+   PASS  gatesim      22 of 22 items passed, 530 s
+   PASS  mutants      2 of 2 items passed, 630 s
+   PASS  equiv        6 of 6 items passed, 635 s
+   PASS  lvs          12 of 12 items passed, 677 s
+   PASS  ir           2 of 2 items passed, 758 s
+   PASS  rtl          7 of 7 items passed, 799 s
+   PASS  drc          3 of 3 items passed, 2061 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 71 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fracture_engine (not signed off): 27 passed; failed: electrical, rebuilt; open: slack; not applicable: lock, frozen, levels, record
+
+``lock`` is not applicable in a worktree outside the project's folder.
+``electrical`` failed only on its pending row, under which nothing failed:
+no slew or capacitance miss is left at any corner. ``rebuilt`` failed only on
+the committed views of the run of commit 0e6b0db. The new views, the record
+and the pending rows were committed as 959461f. What remains on the design:
+setup -0.120 ns at slow in ``func`` at 4 of 16,834 endpoints
+(``u_active_edge_updater.state`` to ``address_queue[1]``). Hold passes in
+both modes at every corner (worst +0.003 ns at fast in ``func``,
+``polygon_accepted`` to ``counted_polygon``). The project's clock check, run
+after sign-off by the same target, failed: ``clk_core`` 3.716 to 4.109 ns at
+slow (skew 0.393 ns), clock-pin slew 0.150 ns at
+``lane[0].u_lane_queue``'s SRAM clock pin, just over 0.150 ns; ``clk_reg``
+3.970 to 4.093 ns.
+
+Revision A, ``--release``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the project's checkout at commit 959461f, with ``build/`` pointed at the
+run's build folder, ``signoff run signoff/fracture_engine.toml --release --out
+build/signoff/release_a -j 8``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  placement    3 of 3 items passed, 36 s
+   PASS  antenna      1 of 1 items passed, 74 s
+   PASS  grid         7 of 7 items passed, 99 s
+   PASS  crossings    6 of 6 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 114 s
+   PASS  electrical   19 of 19 items passed, 115 s
+   FAIL  slack        38 of 39 items passed, 119 s
+   PASS  corners      12 of 12 items passed, 121 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  constrained  19 of 19 items passed, 224 s
+   PASS  clocks       13 of 13 items passed, 224 s
+   PASS  exceptions   3 of 3 items passed, 224 s
+   PASS  sdc          21 of 21 items passed, 225 s
+   PASS  macros       15 of 15 items passed, 273 s
+   PASS  power        4 of 4 items passed, 366 s
+   PASS  routing      6 of 6 items passed, 388 s
+   PASS  gatesim      22 of 22 items passed, 486 s
+   PASS  ir           2 of 2 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 636 s
+   PASS  lvs          12 of 12 items passed, 643 s
+   PASS  equiv        6 of 6 items passed, 651 s
+   PASS  drc          3 of 3 items passed, 725 s
+   PASS  rtl          7 of 7 items passed, 822 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 77 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fracture_engine (not signed off): 31 passed; failed: slack; not applicable: frozen, levels
+
+The one failing item is setup at slow in ``func`` (-0.120 ns, 4 endpoints,
+``runs/detours.rst``); ``lock``, ``rebuilt`` (7 of 7), ``electrical`` and
+``record`` pass.
+
+Revision B, ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Built by the same command from revision A's final database of this run.
+``eco/revb_outline.tcl`` removed 25 rows, moved 93 north pins and found no
+cell in the strip; its repair changed 24 cells in ``func`` and 13 in
+``shift`` by sizing (20 nets rerouted each); ``scripts/check_revb.py``
+passed. Sign-off, its lines interleaved in the log with revision A's and
+sorted out here::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   FAIL  rebuilt      1 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  placement    3 of 3 items passed, 45 s
+   PASS  antenna      1 of 1 items passed, 98 s
+   PASS  crossings    6 of 6 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 193 s
+   PASS  frozen       3 of 3 items passed, 235 s
+   PASS  coverage     3 of 3 items passed, 259 s
+   PASS  parasitics   3 of 3 items passed, 302 s
+   FAIL  electrical   19 of 20 items passed, 309 s
+   FAIL  slack        39 of 40 items passed, 314 s
+   PASS  corners      12 of 12 items passed, 316 s
+   PASS  bench        15 of 15 items passed, 734 s
+   PASS  routing      6 of 6 items passed, 827 s
+   PASS  constrained  19 of 19 items passed, 916 s
+   PASS  clocks       13 of 13 items passed, 916 s
+   PASS  exceptions   3 of 3 items passed, 916 s
+   PASS  sdc          21 of 21 items passed, 916 s
+   PASS  power        4 of 4 items passed, 1128 s
+   PASS  lvs          12 of 12 items passed, 1243 s
+   PASS  macros       15 of 15 items passed, 1976 s
+   PASS  gatesim      22 of 22 items passed, 2125 s
+   PASS  ir           2 of 2 items passed, 2178 s
+   PASS  equiv        6 of 6 items passed, 2256 s
+   PASS  drc          3 of 3 items passed, 2270 s
+   PASS  mutants      2 of 2 items passed, 2348 s
+   PASS  rtl          7 of 7 items passed, 2378 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fracture_engine_revb (not signed off): 27 passed; failed: slack, electrical, rebuilt; not applicable: lock, levels, faults, record
+
+``electrical`` and ``slack`` failed only on their pending rows, under which
+nothing failed, and ``rebuilt`` on the previous run's views; all three were
+corrected in commit 959461f, and the record in 39db513. Setup +0.035 ns at
+slow in ``func`` (``emitted[6]`` to ``busy``): revision B's own routed repair
+sized revision A's four missing paths (-0.120 ns before it) to pass. Hold
++0.037 ns at fast, clock-pin slew 88 ps at typical, port skew 0.073 ns
+(``func``) and 0.114 ns (shift), no slew or capacitance miss, DRC and LVS
+pass, static IR drop 0.093% on ``VDD`` and 0.097% on ``VSS``, die
+4,012,800 um2, utilization 46.6% over the core's bounding box, 2 of 58,147
+standard cells moved by sign-off's count (the limit in the configuration is
+11,324).
+
+Revision B, ``--release``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the project's checkout at commit 39db513, ``signoff run
+signoff/fracture_engine_revb.toml --release --out build/signoff/release_b -j 8``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        15 of 15 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  placement    3 of 3 items passed, 52 s
+   PASS  antenna      1 of 1 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  crossings    6 of 6 items passed, 106 s
+   PASS  parasitics   3 of 3 items passed, 134 s
+   PASS  electrical   19 of 19 items passed, 135 s
+   PASS  corners      12 of 12 items passed, 138 s
+   PASS  slack        39 of 39 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 143 s
+   PASS  macros       15 of 15 items passed, 164 s
+   PASS  constrained  19 of 19 items passed, 224 s
+   PASS  clocks       13 of 13 items passed, 224 s
+   PASS  exceptions   3 of 3 items passed, 224 s
+   PASS  sdc          21 of 21 items passed, 224 s
+   PASS  frozen       3 of 3 items passed, 264 s
+   PASS  routing      6 of 6 items passed, 408 s
+   PASS  power        4 of 4 items passed, 434 s
+   PASS  gatesim      22 of 22 items passed, 441 s
+   PASS  mutants      2 of 2 items passed, 559 s
+   PASS  equiv        6 of 6 items passed, 576 s
+   PASS  ir           2 of 2 items passed, 633 s
+   PASS  lvs          12 of 12 items passed, 662 s
+   PASS  drc          3 of 3 items passed, 711 s
+   PASS  rtl          7 of 7 items passed, 730 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults
+
+Revision B is signed off. ``faults`` lists no fault for this configuration
+and ``levels`` has no hardened block to compare, as before.
+
 Run of commit 0e6b0db
 ---------------------
 
