@@ -13,8 +13,10 @@ ifneq ($(abspath $(POST_BUILD)),$(abspath $(REVB_BUILD)))
 REVB_ENV = POST_BUILD=$(REVB_BUILD) PNR_SETTINGS=$(PNR_SETTINGS) SRAM_VIEWS=$(SRAM_VIEWS) POST_THREADS=$(POST_THREADS)
 REVB_RUN = $(REVB_ENV) $(2) \
 	/usr/bin/time -f "$(1): %e s elapsed, %M kB" \
-	openroad -no_init -no_splash -exit -threads $(POST_THREADS) $(REVB_ECO)/$(3).tcl > $(REVB_BUILD)/$(1).log 2>&1 \
+	openroad -no_init -no_splash -exit -threads $(POST_THREADS) $(or $(4),$(REVB_ECO))/$(3).tcl > $(REVB_BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(REVB_BUILD)/$(1).log; exit 1; }; tail -1 $(REVB_BUILD)/$(1).log
+# The repair and route stages are the flow's own routed ECO stages
+REVB_STAGE = $(call REVB_RUN,$(1),$(2),$(3),$(POST_STAGES))
 
 .PHONY: revb revb-outline revb-repair revb-post revb-check revb-test revb-signoff revb-clean
 
@@ -37,9 +39,9 @@ $(REVB_BUILD)/1_outline.odb: $(REVB_BUILD)/revision_a.odb $(REVB_ECO)/revb_outli
 	@$(call REVB_RUN,1_outline,REVB_INPUT=$<,revb_outline)
 
 # Reroute the changed nets
-$(REVB_BUILD)/2_outline_route.odb: $(REVB_BUILD)/1_outline.odb $(REVB_ECO)/revb_route.tcl
+$(REVB_BUILD)/2_outline_route.odb: $(REVB_BUILD)/1_outline.odb $(POST_STAGES)/eco_route.tcl
 	@echo "Running $@"
-	@$(call REVB_RUN,2_outline_route,REVB_ROUTE_INPUT=1_outline REVB_ROUTE_OUTPUT=2_outline_route,revb_route)
+	@$(call REVB_STAGE,2_outline_route,ECO_INPUT=1_outline ECO_OUTPUT=2_outline_route,eco_route)
 
 # Extract the rerouted database with revision A's final stage, which also reports its timing
 $(REVB_BUILD)/2_outline_final.odb: $(REVB_BUILD)/2_outline_route.odb $(POST_STAGES)/final.tcl
@@ -49,17 +51,17 @@ $(REVB_BUILD)/2_outline_final.odb: $(REVB_BUILD)/2_outline_route.odb $(POST_STAG
 		|| { tail -20 $(REVB_BUILD)/2_outline_final.log; exit 1; }; tail -1 $(REVB_BUILD)/2_outline_final.log
 
 # Repair each mode on the extracted parasitics, then reroute and fill
-$(REVB_BUILD)/3_repair_func.odb: $(REVB_BUILD)/2_outline_final.odb $(REVB_ECO)/revb_repair.tcl
+$(REVB_BUILD)/3_repair_func.odb: $(REVB_BUILD)/2_outline_final.odb $(POST_STAGES)/eco_size.tcl
 	@echo "Running $@"
-	@$(call REVB_RUN,3_repair_func,REVB_MODE=func REVB_REPAIR_INPUT=2_outline_route REVB_REPAIR_OUTPUT=3_repair_func REVB_ROUTED=2_outline_final,revb_repair)
+	@$(call REVB_STAGE,3_repair_func,ECO_MODE=func ECO_INPUT=2_outline_route ECO_OUTPUT=3_repair_func ECO_PARASITICS=parasitics ECO_ROUTED=2_outline_final,eco_size)
 
-$(REVB_BUILD)/4_repair_shift.odb: $(REVB_BUILD)/3_repair_func.odb $(REVB_ECO)/revb_repair.tcl
+$(REVB_BUILD)/4_repair_shift.odb: $(REVB_BUILD)/3_repair_func.odb $(POST_STAGES)/eco_size.tcl
 	@echo "Running $@"
-	@$(call REVB_RUN,4_repair_shift,REVB_MODE=shift REVB_REPAIR_INPUT=3_repair_func REVB_REPAIR_OUTPUT=4_repair_shift REVB_ROUTED=2_outline_final,revb_repair)
+	@$(call REVB_STAGE,4_repair_shift,ECO_MODE=shift ECO_INPUT=3_repair_func ECO_OUTPUT=4_repair_shift ECO_PARASITICS=parasitics ECO_ROUTED=2_outline_final,eco_size)
 
-$(REVB_BUILD)/5_repair_route.odb: $(REVB_BUILD)/4_repair_shift.odb $(REVB_ECO)/revb_route.tcl
+$(REVB_BUILD)/5_repair_route.odb: $(REVB_BUILD)/4_repair_shift.odb $(POST_STAGES)/eco_route.tcl
 	@echo "Running $@"
-	@$(call REVB_RUN,5_repair_route,REVB_ROUTE_INPUT=4_repair_shift REVB_ROUTE_OUTPUT=5_repair_route,revb_route)
+	@$(call REVB_STAGE,5_repair_route,ECO_INPUT=4_repair_shift ECO_OUTPUT=5_repair_route,eco_route)
 
 # Hand the repaired database to revision A's final, GDS, picture and view rules
 # Make is told that 12_eco.odb is old, so it never reaches for revision A's stages in this folder,

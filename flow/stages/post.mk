@@ -76,8 +76,8 @@ $(POST_BUILD)/final.odb: $(POST_BUILD)/11_fill.odb $(POST_STAGES)/final.tcl
 
 # Repair the last misses on the routed database
 # Each mode is repaired under its own constraints on the flow's extraction, functional mode first,
-# then shift hold, then functional setup by sizing and functional hold again, and final_eco reissues the database, DEF and netlist
-# from the result.
+# then shift hold, then functional setup by sizing and functional hold again, then the closing pass
+# below, and final_eco reissues the database, DEF and netlist from the result.
 $(POST_BUILD)/12_eco_func.odb: $(POST_BUILD)/final.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=final,final_extract)
@@ -93,8 +93,25 @@ $(POST_BUILD)/12_eco_last.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.t
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco,12_eco_extract)
 	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco POST_ECO_OUTPUT=12_eco_last POST_ECO_MODE=last,12_eco_last)
 
+# Close by sizing and hold repair on the extraction of the last pass, with a third clock balance round
+# Revision B's repair sequence (eco_size.tcl, eco_route.tcl): each mode is repaired in a session of
+# its own on the same extraction, and the touched nets are then routed globally and in detail.
+$(POST_BUILD)/13_close_func.odb: $(POST_BUILD)/12_eco_last.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
+		$(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/sram_clocks.tcl
+	@echo "Running $@"
+	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco_last,12_eco_last_extract)
+	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=12_eco_last ECO_OUTPUT=13_close_func ECO_PARASITICS=12_eco_last_parasitics ECO_ROUTED=12_eco_last ECO_CLOCK=1,13_close_func)
+
+$(POST_BUILD)/13_close_shift.odb: $(POST_BUILD)/13_close_func.odb $(POST_STAGES)/eco_size.tcl
+	@echo "Running $@"
+	@$(call POST_RUN,eco_size,ECO_MODE=shift ECO_INPUT=13_close_func ECO_OUTPUT=13_close_shift ECO_PARASITICS=12_eco_last_parasitics ECO_ROUTED=12_eco_last,13_close_shift)
+
+$(POST_BUILD)/13_close.odb: $(POST_BUILD)/13_close_shift.odb $(POST_STAGES)/eco_route.tcl
+	@echo "Running $@"
+	@$(call POST_RUN,eco_route,ECO_INPUT=13_close_shift ECO_OUTPUT=13_close,13_close)
+
 # Revision B hands its own repaired database to this rule as POST_ECO_LAST.
-POST_ECO_LAST ?= 12_eco_last
+POST_ECO_LAST ?= 13_close
 $(POST_BUILD)/final_eco.odb: $(POST_BUILD)/$(POST_ECO_LAST).odb $(POST_STAGES)/final.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,final,POST_FINAL_INPUT=$(POST_ECO_LAST) POST_FINAL_NAME=final_eco,final_eco)

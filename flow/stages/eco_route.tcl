@@ -1,8 +1,11 @@
-# Revision B: reroute the changed nets
+# Reroute the nets that an ECO stage left without wires
 
-source [file join [file dirname [file normalize [info script]]] .. flow stages post_load.tcl]
-set input $::env(REVB_ROUTE_INPUT)
-set output $::env(REVB_ROUTE_OUTPUT)
+# Revision B's outline stage and eco_size.tcl list them in ECO_INPUT's _nets.txt; the routed database
+# is written as ECO_OUTPUT.
+
+source [file join [file dirname [file normalize [info script]]] post_load.tcl]
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
 load_stage $input
 set_wires
 set block [ord::get_db_block]

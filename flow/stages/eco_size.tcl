@@ -1,10 +1,28 @@
-# Revision B: timing repair on extracted parasitics
+# Routed ECO by cell sizing and hold repair on extracted parasitics
 
-source [file join [file dirname [file normalize [info script]]] .. flow stages post_load.tcl]
-set mode $::env(REVB_MODE)
-set input $::env(REVB_REPAIR_INPUT)
-set output $::env(REVB_REPAIR_OUTPUT)
-set routed $::env(REVB_ROUTED)
+# Revision B repairs its outline ECO with this stage, and revision A's closing pass runs it after the
+# routed ECO's last pass. A session repairs one mode, and eco_route.tcl reroutes the nets that it
+# leaves without wires.
+#   ECO_MODE        func or shift
+#   ECO_INPUT       database to repair, ECO_OUTPUT the database to write
+#   ECO_PARASITICS  folder of the extraction, ECO_ROUTED the name of its SPEF files
+#   ECO_CLOCK       1 to balance the clock tree a further round and buffer SRAM clock pins whose slew
+#                   exceeds the clock check's bar less the margin, before the functional repair
+
+source [file join [file dirname [file normalize [info script]]] post_load.tcl]
+set mode $::env(ECO_MODE)
+if {$mode ni {func shift}} {
+    utl::error FLW 113 "Unknown ECO mode $mode."
+}
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set routed $::env(ECO_ROUTED)
+set clock_round [expr {[info exists ::env(ECO_CLOCK)] ? $::env(ECO_CLOCK) : 0}]
+# The clock round's step and tolerance: a chain buffer added 0.106 to 0.107 ns in the routed ECO's
+# rounds on the run of commit f7757b9, and a longer step delays each branch too little rather than too
+# much. A branch more than tolerance plus a step below the latest register gets buffers.
+set clock_close_step 0.12
+set clock_close_tolerance 0.10
 load_stage $input
 set_wires
 set_dont_use_cells
@@ -16,7 +34,7 @@ set sdc [file join $project_dir flow constraints $mode.sdc]
 # patches into diagonal jumps that stop the detailed router (DRT-1010) once the database is saved.
 # The shift session follows the func repair, whose changed nets have no wires yet, so every net is
 # first estimated from placement and the extraction then replaces the estimate on the nets it holds.
-set parasitics [file join $build_dir parasitics]
+set parasitics [file join $build_dir $::env(ECO_PARASITICS)]
 if {$mode ne "func"} {
     estimate_parasitics -placement
 }
@@ -58,6 +76,25 @@ remove_fillers
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
+if {$mode eq "func" && $clock_round} {
+    # A third balance round on clk_core, on the extraction that holds the routed ECO's two rounds
+    # The rounds before it measure their own buffers without wires, and the run of commit f7757b9's
+    # clock check read 0.393 ns of clk_core skew after them (3.716 to 4.109 ns, five registers of one
+    # leaf 0.39 ns early). This round delays only the branches that lie more than a step below a goal
+    # a tolerance under the latest register, so that few branches change: a round to the latest
+    # register delayed 359 branches on that database. The clk_reg registers lay within 0.124 ns.
+    source [file join $stage_dir clock_balance.tcl]
+    set arrivals [balance_arrivals clk_core]
+    lassign [balance_tree $arrivals] latest parent direct
+    set values [lmap entry [dict values $arrivals] {lindex $entry 0}]
+    set goal [expr {[tcl::mathfunc::max {*}$values] - $clock_close_tolerance}]
+    set delayed [balance_round $latest $parent $direct $goal $clock_close_step $clock_balance_buffer clkclose_core 0]
+    puts [format "Clock close round clk_core: %d registers, insertion %.3f to %.3f ns, goal %.3f ns, %d branches delayed by %d buffers" \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $goal [dict size $delayed] \
+        [tcl::mathop::+ 0 {*}[lmap chain [dict values $delayed] {lindex $chain 0}]]]
+    source [file join $stage_dir sram_clocks.tcl]
+    buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
+}
 if {$mode eq "func"} {
     free_test_controls
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose

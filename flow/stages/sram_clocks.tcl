@@ -1,0 +1,51 @@
+# Buffer the SRAM clock pins that the tree reaches with too much slew
+# The tree clocks each SRAM early from a leaf net that also feeds distant tree cells. On the run of
+# commit f7757b9, lane[0].u_lane_queue's A_CLK read 0.150 ns of slew at slow in the project's clock
+# check, just over its 0.150 ns bar: its leaf net, clknet_leaf_53_clk_core, also reaches a balance
+# buffer 850 um away, so the wire's resistance sets the slew at the pin. Such a pin gets a clock
+# buffer of its own beside it, so that the pin's net is short.
+
+# The project's clock check's bar on clock-pin slew at slow, in ns, and the buffer
+set sram_clock_slew_limit 0.150
+set sram_clock_buffer sg13g2_buf_8
+
+# Buffer every SRAM clock pin whose slew at any loaded corner exceeds limit; returns the count
+proc buffer_slow_sram_clocks {buffer_master limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    if {$master eq "NULL"} {
+        utl::error FLW 114 "Missing master $buffer_master."
+    }
+    set buffers 0
+    foreach cell [get_cells -hierarchical *memory.memory] {
+        set pin [get_pins -of_objects $cell -filter "name == A_CLK"]
+        if {[llength $pin] != 1} {
+            utl::error FLW 115 "No A_CLK pin on [get_full_name $cell]."
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            utl::error FLW 116 "No slew at [get_full_name $pin]."
+        }
+        if {$slew <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set name "[$inst getName]_A_CLK_slew"
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffered [odb::dbNet_create $block "${name}_net"]
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $iterm disconnect
+        $iterm connect $buffered
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts [format "SRAM clock pin %s: slew %.3f ns, buffered" [get_full_name $pin] $slew]
+        incr buffers
+    }
+    puts "SRAM clock pins buffered for slew: $buffers"
+    return $buffers
+}
