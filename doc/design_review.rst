@@ -226,8 +226,8 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The closure run's two worst setup paths had 0.91 and 1.34 ns of clock skew against them, between copies of one unit's clock gate. The tree builder balanced the gated branches with 518 delay buffers on its own model, and the tree stage's edits after it (gate drive buffers, far-sink buffers, SRAM clocks taken early, gates moved) changed the branches again; ``-delay_buffer_derate 0`` left the builder's balancing as it was.
      - serious
      - ``flow/stages/clock_balance.tcl`` takes the builder's delay buffers out and delays each early branch at its highest early tree cell, top down, on the placed wires, with chains of its own for registers beside other tree cells, and delays ``clk_reg`` to ``clk_core`` for shift. The routed ECO runs one round again on the extraction. Placed spread 2.134 ns before the pass, 0.214 ns after it; insertion delay about 3.6 ns.
-     - fixed for port skew and clock slew (0.243 ns and 89 ps in the release run); open for routed skew, 0.740 ns at slow in the project's check
-     - ``runs/clock_balance.rst``; the clock check and sign-off's clock checks on the release run.
+     - fixed: routed ``clk_core`` skew 0.275 ns at slow in the project's check on the run of commit fa3c64c, after a third round on the routed database (row 40); port skew and clock slew pass in sign-off
+     - ``runs/clock_balance.rst``, ``runs/closing_pass.rst``; the clock check and sign-off's clock checks on the release run.
    * - 34
      - Setup repair strung up to 15 single-load ``sg13g2_buf_1`` rebuffer cells in series on the worst path (1.8 ns) and then stopped on it: -0.641 ns after the tree.
      - serious
@@ -262,5 +262,11 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Nets between a driver and a load on either side of an SRAM bank (785 um wide) look 130 to 270 um long to every stage before global routing, which times a Steiner tree straight across the bank, while the router takes them round the bank's end (about 1 mm). The last setup miss of the run of commit 0e6b0db (``_63579_`` driving 288 fF with 1.86 ns of slew into ``pending_y_end[5]``) and all its slew and capacitance misses were such nets; global route's ``repair_design`` rebuffered them on the straight tree and left them.
      - serious
      - At global route, after the first route and again after the repair's last route, each weak driver of a net whose guides exceed twice the pins' half-perimeter plus 200 um is resized to size 8 or gets a ``sg13g2_buf_8`` beside it. The routed ECO's last pass buffers each SRAM input still over 0.476 ns at the pin.
-     - fixed for slew and capacitance (0 misses); global-route setup -2.121 to -0.667 ns, sign-off setup -0.507 ns at 1 endpoint to -0.120 ns at 4 (open, other cause: a hold delay cell on a shared driver)
+     - fixed for slew and capacitance (0 misses); global-route setup -2.121 to -0.667 ns, sign-off setup -0.507 ns at 1 endpoint to -0.120 ns at 4; the last four closed by the closing pass (row 40)
      - ``flow/stages/detours.tcl``, ``flow/stages/sram_pins.tcl``, ``runs/detours.rst``; sign-off's electrical and slack checks.
+   * - 40
+     - After the routed ECO's last pass, revision A missed setup by 0.120 ns at 4 endpoints (``u_active_edge_updater.state`` to ``address_queue[1]``, through a hold delay cell on the register's output and a net detoured round a table bank), the project's clock check read 0.393 ns of ``clk_core`` skew against 0.300 ns, and an SRAM clock pin had 0.150 ns of slew. The last pass's sizing reached -0.004 ns on the extraction before it, and its own reroute lost the rest; the two routed balance rounds time their new buffers without wires.
+     - serious
+     - A closing pass after the last pass, on its extraction: revision B's routed repair (sizing-only setup repair, hold repair, each mode in a session of its own, then a global and detailed route of the touched nets), with a third ``clk_core`` round first that delays only branches more than 0.22 ns below the latest register, and a buffer at each SRAM clock pin over 0.120 ns of slew.
+     - fixed: sign-off setup +0.033 ns, hold +0.033 ns at fast, clock check skew 0.275 ns and clock-pin slew 0.131 ns (run of commit fa3c64c)
+     - ``flow/stages/eco_size.tcl``, ``flow/stages/eco_route.tcl``, ``flow/stages/sram_clocks.tcl``, ``runs/closing_pass.rst``; sign-off's slack checks and ``make clock-check``.

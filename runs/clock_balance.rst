@@ -222,3 +222,41 @@ at ``lane[0].u_lane_queue``'s SRAM clock pin, just over 0.150 ns;
 ``clk_reg`` 3.970 to 4.093 ns (0.124 ns). The routed spread before the first
 round (1.25 ns) is wider than on the run of commit 0e6b0db (1.05 ns); a third
 round was not run.
+
+Run of commit fa3c64c
+---------------------
+
+The closing pass after the last pass (``runs/closing_pass.rst``) runs a third
+round on the extraction of the last pass's database. From the per-register
+arrivals of the run of commit f7757b9 (3.716 to 4.109 ns, 5 registers below
+3.75 ns, 58 below 3.80 ns), a round to the latest register would delay 359
+branches; the third round instead takes a goal 0.10 ns under the latest
+register and a step of 0.12 ns, so only branches more than 0.22 ns early get
+buffers: 119 branches, 120 buffers. The SRAM clock pin of
+``lane[0].u_lane_queue`` (0.150 ns of slew, its leaf net also reaching a
+balance buffer 850 um away) got a buffer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Project's clock check at slow
+     - Run of f7757b9
+     - Run of fa3c64c
+   * - ``clk_core`` in ``func``
+     - 3.716 to 4.109 ns, skew 0.393 ns
+     - 3.834 to 4.109 ns, skew 0.275 ns
+   * - ``clk_reg`` in ``func``
+     - 3.970 to 4.093 ns, skew 0.124 ns
+     - 3.974 to 4.101 ns, skew 0.127 ns
+   * - ``scan_clock`` in ``shift``
+     - not kept in the records
+     - 3.834 to 4.109 ns, skew 0.275 ns
+   * - Clock-pin slew
+     - 0.150 ns (``u_lane_queue`` SRAM)
+     - 0.131 ns (``u_control_registers.counted_shot``)
+   * - SRAM clock pins
+     - 2.582 to 3.401 ns
+     - 2.724 to 3.401 ns
+
+``make clock-check`` passes in both modes. Insertion delay stays at about
+4 ns, not the 1.5 ns aimed at.

@@ -443,3 +443,23 @@ diagnosis and the fix.
      - 0 router
      - 1.037
      - detours.rst, signoff.rst
+   * - the same
+     - 10fe977
+     - closing pass on the last pass's extraction (flow at fa3c64c), before its reroute
+     - +0.035
+     - 0.0
+     - +0.150 (fast +0.036)
+     - -
+     - -
+     - 1.038
+     - closing_pass.rst
+   * - the same
+     - 10fe977
+     - final database (flow at fa3c64c), flow's extraction; sign-off +0.033
+     - +0.033
+     - 0.0
+     - +0.160 (fast +0.033)
+     - 0
+     - 0 router
+     - 1.038
+     - closing_pass.rst, signoff.rst
