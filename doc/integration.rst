@@ -148,10 +148,10 @@ budget.
      - Released well before shifting starts
 
 The budgets count from the mean clock arrival at the block's registers. That
-arrival is large: in the run of revision A of commit f7757b9
-(``runs/detours.rst``) the ``clk_core`` registers' clocks arrive 3.716
-to 4.109 ns after the port at slow (mean 3.954 ns, the project's clock check on
-the routed database), and the ``clk_reg`` registers' 3.970 to 4.093 ns. The Liberty views carry these
+arrival is large: in the run of revision A of commit fa3c64c
+(``runs/closing_pass.rst``) the ``clk_core`` registers' clocks arrive 3.834
+to 4.109 ns after the port at slow (mean 3.968 ns, the project's clock check on
+the routed database), and the ``clk_reg`` registers' 3.974 to 4.101 ns. The Liberty views carry these
 latencies in their arcs, so the chip's tree should take the block's clock
 ports early by about that much when it balances the block against its
 neighbours.
@@ -207,7 +207,7 @@ grid's drop adds to the block's, the limit is shared between the two levels.
 The block's share is 1%, measured from its own TopMetal1 pins at the power of
 the testbench's workload, which leaves 2% for the chip grid down to those
 pins. The block's sign-off bar stays at the specification's 3%, so the share
-is held by the drop that each sign-off run reports. The run of revision A of commit f7757b9
+is held by the drop that each sign-off run reports. The run of revision A of commit fa3c64c
 (``runs/signoff.rst``) measured 0.093% on ``VDD`` and 0.097% on ``VSS``.
 
 Revision B

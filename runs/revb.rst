@@ -221,3 +221,36 @@ with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
 'fanout30902/X' and net 'net30901'``; revision B's repair script opens the
 incremental route differently (``eco/revb_repair.tcl``). It is not part of
 the flow.
+
+Run of commit fa3c64c
+---------------------
+
+Revision B's repair and route scripts are now the flow's routed ECO stages
+(``flow/stages/eco_size.tcl``, ``flow/stages/eco_route.tcl``), called by
+revision B's make rules with the same arguments, and revision A runs them as
+its closing pass (``runs/closing_pass.rst``). Revision B was built by the same
+``make -j2 signoff`` command on revision A's final database of the run of
+commit fa3c64c. The outline stage::
+
+   North edge moves from 2000.0 to 1920.0 um
+   Revision A standard cells, fill aside: 58276
+   Rows removed: 25, top row now ends at 1916.46 um
+   Supply shapes removed: 2002, of which cut back and kept: 42
+   North pins moved: 93
+   Cells in the strip: 0
+   Standard cells moved: 0 of 58276 (0.00%), mean displacement 0.0 um, largest 0.0 um
+   Nets to reroute: 92, of which 7 only cross the strip
+
+The rerouted database timed as revision A's final database did (slow setup
++0.033 ns, fast hold +0.033 ns, the flow's extraction), so the repair found
+nothing to mend in either mode and listed no net to reroute; its route stage
+ran with no listed net (0 router markers, 0 antenna nets). Sign-off counts
+0 of 58,276 standard cells moved (limit 11,655) and read setup +0.033 ns
+(``emitted[6]`` to ``busy``) and hold +0.033 ns. ``scripts/check_revb.py``
+passed.
+
+The repair's line ``Cells changed or added in func: 13`` counts the 13 SRAMs,
+which the stage never locks since they are not in the ``PLACED`` state; the
+run of commit f7757b9's counts above (24 in ``func``, 13 in ``shift``) hold
+the same 13, so that repair changed 11 cells in ``func`` and none in
+``shift``.
