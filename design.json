@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",
-      "+test=review"
+      "+test=review",
+      "+test=write_queue"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,6 +78,10 @@ fails = "bench:run/test=random"
 patch = "tests/faults/first_shot_hold.patch"
 fails = "bench:run/test=review"
 
+[[fault]]
+patch = "tests/faults/write_slot_three.patch"
+fails = "bench:run/test=write_queue"
+
 # structure
 [[allow]]
 what = "latch"

@@ -1473,6 +1473,26 @@ module fracture_engine_tb;
         end
     end
 
+    // write queue fill
+    // The probe reads the updater's write_count, so it is built only by tb/run.sh
+    // (RTL_PROBES). Sign-off's builds, gate-level ones included, leave it out.
+    longint write_queue_cycles [5];
+
+`ifdef RTL_PROBES
+    always @(posedge clk_core)
+        if (rst_core_n === 1'b1 && dut.u_active_edge_updater.write_count <= 3'd4)
+            write_queue_cycles[dut.u_active_edge_updater.write_count]++;
+`endif
+
+    task automatic report_write_queue();
+`ifdef RTL_PROBES
+        for (int level = 1; level <= 4; level++)
+            $display("FIGURE write_queue_%0d %0d", level, write_queue_cycles[level]);
+        if (test_name == "write_queue" && write_queue_cycles[3] == 0)
+            fail("the write queue never held three entries");
+`endif
+    endtask
+
     // main sequence
     initial begin
         errors = 0;
@@ -1556,6 +1576,7 @@ module fracture_engine_tb;
         if (vertex_queue.size() > 0 || expected_minimum > 0 || alternative_groups.size() > 0)
             fail("the case ends with polygons whose shots were never checked");
         core_cycles(20);
+        report_write_queue();
         $display("test %s done at core cycle %0d: %0d register accesses, %0d vertices accepted, %0d shots checked in lane order",
                  test_name, core_cycle, accesses, vertices_accepted, order_shots);
         if (errors > 0)

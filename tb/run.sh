@@ -23,13 +23,14 @@ tests=(
     "+test=reset_reg"
     "+test=reset_min"
     "+test=review"
+    "+test=write_queue"
 )
 if [[ $# -gt 0 ]]; then tests=("$*"); fi
 
 # build
 mkdir -p "$build"
 echo "building the testbench against $rtl in $build"
-if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
         --top-module fracture_engine_tb -Mdir "$build/obj" -o bench -j 4 \
         tb/fracture_engine_tb.sv tb/models/sg13g2_slgcp_1.v "$rtl"/*.sv \
         "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

@@ -157,6 +157,25 @@ def comb(x, y, teeth, tooth_width, gap, base_height, tooth_heights):
     return points
 
 
+def interleaved_fingers(count, width, gap, spine, bar, reach, height):
+    """Fingers up from a bottom bar between fingers down from a top bar, joined by a spine
+    on the left, counter-clockwise."""
+    pitch = 2 * (width + gap)
+    right_end = spine + count * pitch + gap
+    lefts = [spine + gap + finger * pitch for finger in range(count)]
+    points = [(0, 0), (right_end, 0), (right_end, bar)]
+    for left in reversed(lefts):
+        points += [(left + width, bar), (left + width, bar + reach), (left, bar + reach),
+                   (left, bar)]
+    points += [(spine, bar), (spine, height - bar)]
+    for left in lefts:
+        left += width + gap
+        points += [(left, height - bar), (left, height - bar - reach),
+                   (left + width, height - bar - reach), (left + width, height - bar)]
+    points += [(right_end, height - bar), (right_end, height), (0, height)]
+    return points
+
+
 def shift(points, dx, dy):
     return [(px + dx, py + dy) for px, py in points]
 
@@ -802,6 +821,34 @@ def reset_min(seed):
     case.write_out()
 
 
+def write_queue(seed):
+    """Interleaved fingers, which fill the updater's write queue."""
+    case = CaseFile("write_queue", seed)
+    rng = random.Random(seed)
+    case.limits(60, 10)
+
+    # Where the fingers begin and end, nearly every entry of the pass is inserted,
+    # retired or relinked. The pass then pushes a write with almost every entry
+    # that it emits, while reads of the same banks hold the writes back.
+    for count in (4, 8, 12, 16):
+        for reverse in (False, True):
+            case.comment(f"{count} fingers each way, "
+                         f"{'clockwise' if reverse else 'counter-clockwise'}")
+            points = interleaved_fingers(count, 20, 10, 30, 20, 100, 180)
+            assert is_simple(points)
+            case.polygon(place(rng, rotate_start(wind(points, reverse),
+                                                 rng.randrange(len(points)))))
+    case.counters()
+
+    case.comment("the same fingers with shot_ready in bursts")
+    case.step("ready burst 20 30")
+    for count in (6, 10):
+        points = interleaved_fingers(count, 20, 10, 30, 20, 100, 180)
+        case.polygon(place(rng, wind(points, count == 10)))
+    case.counters()
+    case.write_out()
+
+
 def main(argv=None) -> int:
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
     parser.add_argument("--seed", type=int, default=1)
@@ -820,6 +867,7 @@ def main(argv=None) -> int:
     reset_core(seed)
     reset_reg(seed)
     reset_min(seed)
+    write_queue(seed)
     return 0
 
 
