@@ -15,7 +15,7 @@ sign-off (commit ad44808).
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
 test of the reference model (``model/test_fracture.py``), a deliberate fault
-under ``tests/faults``, or a script. The eleven testbench runs pass at
+under ``tests/faults``, or a script. The twelve testbench runs pass at
 ``LANES`` = 1. The mutants that survived the sign-off run and their outcome
 are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
 22), and two change nothing at the ports, one of them shown by k-induction.
@@ -245,7 +245,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - serious
      - Four RTL changes that keep every cycle as it was: the compares and ``busy`` come from registers that take the next state's value (asserted equal in the testbench build), the minimum takes the emitted end a cycle late, and the write queue's free slots are written whether pushed or not. Placed setup after the tree went from -0.470 to +0.061 ns; routed sign-off from -0.900 ns at 350 endpoints to -0.507 ns at one (``pending_y_end[5]``).
      - open: one endpoint at -0.507 ns
-     - ``runs/walk_registers.rst``; the bench's assertions ``count_flags``, ``no_emit_at_pass_end`` and ``busy_state``. The bench never fills the write queue past two entries, so the slot enables at three and four entries rest on reasoning (listed there).
+     - ``runs/walk_registers.rst``; the bench's assertions ``count_flags``, ``no_emit_at_pass_end`` and ``busy_state``. ``test=write_queue`` fills the write queue to three entries and catches a write lost there (``tests/faults/write_slot_three.patch``). The queue never holds four, so the second slot's enable at three and four entries rests on reasoning (listed there).
    * - 37
      - Every slew miss of the release run (9 at slow, worst 2.245 ns against 0.595 ns) was an SRAM ``A_DIN`` pin on a net shared by a pair of banks, routed round the stacked banks to the far bank's pins.
      - serious

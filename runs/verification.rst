@@ -1,7 +1,7 @@
 Mutant survivors and the simulation checks
 ==========================================
 
-The top-level testbench (``tb/fracture_engine_tb.sv``) runs the eleven case
+The top-level testbench (``tb/fracture_engine_tb.sv``) runs the twelve case
 files that ``tests/cases/generate.py`` writes from the reference model. It is
 judged by sign-off on the RTL at one lane, the lane count set at the top. This
 record covers the mutants that the testbench missed, the shot order check that
@@ -359,8 +359,9 @@ Two more edits to ``busy``'s next value were not caught: dropping the
 ``write_count`` term, which at a polygon's end is always already zero in the
 eleven runs, and dropping the push term, which the design never needs and
 which was taken out. The fourth change, the write queue's slot enables, is
-not asserted; with its enables wrong at three or four entries the eleven
-runs still pass, since no run fills the queue past two entries.
+not asserted. The eleven runs fill the queue to three entries for one cycle
+only, and ``test=write_queue`` was added to hold it there for 73 cycles
+(``runs/walk_registers.rst``).
 
 The sign-off run of commit 0e6b0db (RTL of 10fe977) caught 29 of 30 drawn
 mutants and 18 of 20 in control logic (19 of 20 before). The survivors are

@@ -68,10 +68,90 @@ Each keeps the design's behaviour in every cycle: the workload still takes
    drives only the pointer and the count (commit 10fe977). A slot past the
    tail is read only after a push has written it.
 
-Weakness: the bench never fills the write queue past two entries. With the
-slot enable of change 4 wrong at three or four entries (``write_count <= 3``
-or always on), all eleven runs still pass, so the bench does not show that
-those enables are right; the reasoning above does.
+The write queue at three and four entries
+-----------------------------------------
+
+The eleven runs of this record fill the write queue to two entries, and to
+three only once, for one cycle of ``test=random_large``. A twelfth run,
+``test=write_queue``, sends interleaved fingers, which rise from a bottom bar
+between fingers that hang from a top bar. Where the fingers begin and end,
+nearly every entry of the pass is inserted, retired or relinked. The pass
+then pushes a write with almost every entry that it emits, and reads of the
+same bank hold the writes back. ``tb/run.sh`` builds the testbench with
+``RTL_PROBES``, which counts the cycles at each fill level from the updater's
+``write_count`` and fails the run if the queue never holds three entries.
+Sign-off's builds leave the probe out, because a sign-off bench may not reach
+inside the design.
+
+.. list-table:: Cycles at each fill level, ``tb/run.sh`` on commit 05b5312's RTL
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - One entry
+     - Two
+     - Three
+     - Four
+   * - ``test=write_queue``
+     - 4,145
+     - 595
+     - 240
+     - 73
+     - 0
+   * - ``test=random_large``
+     - 42,917
+     - 2,648
+     - 373
+     - 1
+     - 0
+   * - Other ten runs
+     -
+     -
+     - up to 547
+     - 0
+     - 0
+
+The run takes 0.04 s, and the twelve runs took 12 s together in sign-off's
+bench check. Four mutants of the queue were run on scratch copies of the RTL:
+
+.. list-table:: Queue mutants
+   :header-rows: 1
+
+   * - Change
+     - Eleven runs
+     - ``test=write_queue``
+   * - First slot not written at three entries (``write_count <= 3'd2`` for ``!= 3'd4``)
+     - pass
+     - FAIL, 67,243 errors
+   * - A pass may end at three entries (``pass_end`` at ``write_count <= 3'd3``)
+     - pass
+     - FAIL, 398,331 errors
+   * - Second slot written at three entries (``write_count <= 3'd3``)
+     - pass
+     - pass
+   * - Second slot written always
+     - pass
+     - pass
+
+Both caught mutants fail on shots that the model does not give::
+
+   ERROR at 5970.8 ns, core cycle 806: unexpected shot 003c03c7320d058a (x 66954 y 117891 w 60 h 60 shape 0)
+   BENCH FAIL: 67243 errors in test write_queue
+
+The first is kept as the deliberate fault ``tests/faults/write_slot_three.patch``,
+which the faults check expects ``test=write_queue`` to catch. The faults
+check itself was not run.
+
+The two mutants of the second slot's enable change no output, because the
+queue never holds four entries. Within a pass a write waits only behind a
+read of its bank, and reads stop at three entries, so the count rises by at
+most one a cycle up to three. A pass ends only at two entries or fewer, and
+no read issues in its last cycle, so its two flush writes leave at most
+three. At three entries the head always leaves, and the second slot after
+the tail is then the head's own, written in the cycle in which the head is
+read out. The bound of three rests on this reasoning and on the twelve runs.
+A k-induction of it on the updater alone (SymbiYosys, smtbmc with Z3) did not
+close without further lemmas and was not kept.
 
 Flow changes
 ------------

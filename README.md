@@ -112,9 +112,11 @@ Open:
 
 Known weaknesses, listed and not yet mended:
 
-- The bench never fills the active-edge updater's write queue past two
-  entries, so the slot enables at three and four entries rest on reasoning:
-  with them wrong, all eleven runs still pass
+- The active-edge updater's write queue never holds four entries, so the
+  second slot's enable at three and four entries changes no output and no
+  run can show it. `test=write_queue` fills the queue to three entries (73
+  cycles) and catches a write lost there, but the bound of three rests on
+  reasoning, not on a proof
   ([runs/walk_registers.rst](runs/walk_registers.rst)).
 - Setup and hold margins are 0.033 ns at sign-off. The flow's extraction
   and sign-off agree to 1 ps on this run, but any reroute of the routed
