@@ -24,7 +24,9 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 ## Status
 
 Both revisions are signed off: `signoff run ... --release` gives `SIGNOFF
-PASS` for revision A (commit 979bafa) and for revision B (commit b91890b).
+PASS` for revision A and for revision B at commit 3dcef7f, which adds the
+testbench's twelfth run (`test=write_queue`) to the layout records of commits
+979bafa and b91890b, where both had passed before.
 The figures come from the run of commit fa3c64c (RTL of commit 10fe977),
 described in [runs/closing_pass.rst](runs/closing_pass.rst) and
 [runs/signoff.rst](runs/signoff.rst). That run is the worktree of the run of
@@ -60,6 +62,10 @@ verdicts:
   `slack` (39 of 39) and `record` pass.
 - `--release`, revision B: `SIGNOFF PASS fracture_engine_revb: 32 passed;
   not applicable: levels, faults` (commit b91890b).
+- `--release` again on both at commit 3dcef7f, with the twelve bench runs:
+  `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels`
+  and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels,
+  faults` (bench 16 of 16, `gatesim` 24 of 24, faults 6 of 6).
 
 Closed:
 
@@ -68,7 +74,7 @@ Closed:
   compares, the unit clock gate's enable and the write queue's slot enables
   start at registers, with every cycle as before (row 36). Sign-off counts
   34,427 logic cells.
-- `rtl`, `equiv`, `gatesim` (22 of 22), bench, coverage, mutants, faults and
+- `rtl`, `equiv`, `gatesim` (24 of 24), bench, coverage, mutants, faults and
   the workload goal (527 shots per 1,000 cycles against 475) pass.
 - Setup in both revisions: +0.033 ns at slow in `func`. The routed ECO's
   last pass had left -0.120 ns at four endpoints; a closing pass on its
@@ -145,7 +151,7 @@ Known weaknesses, listed and not yet mended:
 ## Targets and results
 
 Revision A and B columns are the sign-off figures of the run of commit
-fa3c64c (release runs at 979bafa and b91890b); the placed figure is the same
+fa3c64c (release runs at 979bafa, b91890b and 3dcef7f); the placed figure is the same
 run's stage after the tree and its repair.
 
 | Target | Specification | Revision A | Revision B |
@@ -199,7 +205,7 @@ check, synthesis, the layout stages through global placement and scan
 stitching with the floorplan check, the scan shift check, the clock-tree
 check on a database without a tree (which must fail), and `signoff run
 --early` on the placed database. On a clean clone with an empty `HOME` it
-took 24 minutes (commit f7757b9).
+took 20 minutes (commit 05b5312).
 
 Other targets:
 
