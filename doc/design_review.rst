@@ -142,8 +142,8 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Revision B's strip takes 4% of the bounding box from an L of 86%, which raises utilization from 50% to 52.4%, where the requirements quote about 55%.
      - minor
      - None. The utilization measure follows the plan, and the figure is confirmed with the frozen outline.
-     - open, listed
-     - None yet. Revision B has not been built.
+     - settled: revision B is built and signed off at 46.6% over the core's bounding box, against revision A's 45.0% (run of commit fa3c64c)
+     - Sign-off's placement figures of both revisions (``runs/signoff.rst``, ``runs/revb.rst``).
    * - 20
      - LQ0 with its halos (636.5 um) leaves 21.5 um across the north-east arm at the provisional width of 1,880 um, and nothing below 1,818.5 um.
      - minor
@@ -184,7 +184,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Each clock gate served registers spread across the die, so every gated branch spanned it and the tree builder delayed every other branch to the deepest. The trees carried 3.2 ns of insertion delay at slow with 119 to 125 delay buffers, and 71 registers behind one gate in the shot output's prefetch FIFO saw 368 ps of clock-pin slew at typical.
      - serious
      - The clock tree stage copies each gate for every group of at most 48 registers within 150 um and places the copy at the group's centre, builds the trunk with buffers 600 um apart, and puts a buffer at the centre of every group of sinks more than 150 um from their leaf driver.
-     - fixed for slew; skew in row 33; insertion delay open (about 3.8 ns at slow)
+     - fixed for slew; skew in row 33; insertion delay open (3.834 to 4.109 ns at slow on the run of commit fa3c64c)
      - ``scripts/clock_tree_check.tcl`` on each run (``runs/closure.rst``).
    * - 27
      - Scan chain 7 ended on a ``clk_reg`` register (``u_register_port.reg_rdata[21]``) whose clock arrives 1.8 ns before the mean in shift, which gave -1.02 ns of output hold at ``scan_out[7]`` and 1.77 ns of port skew against 1.2 ns.
@@ -238,13 +238,13 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - After the closure run's routed ECO, sign-off's extraction found 23 slew and 10 capacitance misses on nets that the repairs had left just inside their limits on the flow's estimates, up to 30% over at sign-off.
      - serious
      - Slew and capacitance are repaired with a 20% margin at global route and in the routed ECOs of both revisions.
-     - open: 9 slew and 1 capacitance misses at slow in the release run (23 and 10 before)
+     - fixed: no slew or capacitance miss at any corner in either revision (run of commit fa3c64c), with rows 37 and 39 for the nets that the margin alone did not mend
      - The electrical check of the release run (``runs/signoff.rst``).
    * - 36
      - The release run's 350 setup misses at slow (-0.900 ns) lay in the active-edge updater's walk loops: the 9-bit compares ``issued == old_count`` and ``popped == old_count`` fanned out to the table banks' read address and the merge, the pass minimum was compared behind the merge choice, the unit clock gate's enable had 2.2 ns of compare logic ahead of its fanout to every gate copy, and the merge choice enabled all 288 write-queue flops.
      - serious
      - Four RTL changes that keep every cycle as it was: the compares and ``busy`` come from registers that take the next state's value (asserted equal in the testbench build), the minimum takes the emitted end a cycle late, and the write queue's free slots are written whether pushed or not. Placed setup after the tree went from -0.470 to +0.061 ns; routed sign-off from -0.900 ns at 350 endpoints to -0.507 ns at one (``pending_y_end[5]``).
-     - open: one endpoint at -0.507 ns
+     - fixed: the walk loops meet timing, and the last misses elsewhere were closed by rows 39 and 40 (sign-off setup +0.033 ns, run of commit fa3c64c)
      - ``runs/walk_registers.rst``; the bench's assertions ``count_flags``, ``no_emit_at_pass_end`` and ``busy_state``. ``test=write_queue`` fills the write queue to three entries and catches a write lost there (``tests/faults/write_slot_three.patch``). The queue never holds four, so the second slot's enable at three and four entries rests on reasoning (listed there).
    * - 37
      - Every slew miss of the release run (9 at slow, worst 2.245 ns against 0.595 ns) was an SRAM ``A_DIN`` pin on a net shared by a pair of banks, routed round the stacked banks to the far bank's pins.

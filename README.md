@@ -112,6 +112,10 @@ Open:
   1-unit step at limits 100/50 gives a 100 by 1 shot (counted in
   `NARROW_COUNT`). Fixing it needs an 18-bit start y per pair, which the
   64-bit active-edge record lacks.
+- The review's row 21: a square with a zero-width spike or a needle gives a
+  pair of edges with zero width at both ends of a band. The specification
+  gives no result for it, and the malformed run holds the block to the
+  sweep's drop rule (`TRAPEZOID_COUNT`).
 - Clock insertion delay is about 4 ns at slow (3.834 to 4.109 ns), not the
   1.5 ns aimed at, set by the branches behind two clock gates in series. It
   meets every bar; the integration notes give it to the chip's tree.
@@ -140,13 +144,16 @@ Known weaknesses, listed and not yet mended:
   `clock_balance.tcl`, `sram_pins.tcl`, `sram_clocks.tcl` and, by shape, in
   the tree stage's far-sink buffers and `remove_rebuffer_chains` (the
   `duplicates` tool's report).
-- The routed repairs after the last pass size cells only: with the global
+- Setup repair on the routed database sizes cells only. With the global
   router's callbacks live, pin swaps, buffer removal and sizing each stopped
-  OpenROAD with signal 11 until an incremental route was opened, and
-  buffering fails on the routed database (RSZ-0075).
-- The clock round of the closing pass counts a changed cell that it did not
-  change: its "Cells changed or added" line includes the 13 SRAMs, which are
-  never locked.
+  OpenROAD with signal 11 until an incremental route was opened, and setup
+  rebuffering failed there (RSZ-0075). The electrical repair does buffer
+  there (5 buffers for fanout and capacitance in the closing pass).
+- Placement's wire estimates stay optimistic on nets that the router takes
+  round the SRAM rows (review row 30); the detour pass at global route is
+  what catches them.
+- The routed repair stage's line "Cells changed or added" counts the 13
+  SRAMs too, since it never locks them; its records give the real counts.
 
 ## Targets and results
 
