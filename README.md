@@ -62,6 +62,13 @@ verdicts:
   `slack` (39 of 39) and `record` pass.
 - `--release`, revision B: `SIGNOFF PASS fracture_engine_revb: 32 passed;
   not applicable: levels, faults` (commit b91890b).
+- A rebuild from an empty `build/` in a fresh worktree of commit 2549e06
+  (`make -j2 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8`) was
+  still running when these records landed. Its databases from scan
+  stitching to revision A's `final_eco.odb` came out byte-identical to the
+  run of commit fa3c64c's (every stage compared, except the global-route
+  stage's database, which differs while the detailed route built from it is
+  identical). Its sign-off verdicts are not recorded.
 - `--release` again on both at commit 3dcef7f, with the twelve bench runs:
   `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels`
   and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels,
