@@ -149,8 +149,10 @@ Known weaknesses, listed and not yet mended:
   changed, and the routed ECO buffers 17 of its pins.
 - The code that puts a buffer at a pin or builds a buffer chain repeats in
   `clock_balance.tcl`, `sram_pins.tcl`, `sram_clocks.tcl` and, by shape, in
-  the tree stage's far-sink buffers and `remove_rebuffer_chains` (the
-  `duplicates` tool's report).
+  the tree stage's far-sink buffers and `remove_rebuffer_chains`. The routed
+  ECO stages repeat the lock, legalize and reroute block (`eco_fix.tcl`,
+  `eco_size.tcl`) and the antenna loop (`eco_route.tcl`,
+  `detail_route.tcl`) (the `duplicates` tool's report).
 - Setup repair on the routed database sizes cells only. With the global
   router's callbacks live, pin swaps, buffer removal and sizing each stopped
   OpenROAD with signal 11 until an incremental route was opened, and setup
