@@ -510,7 +510,9 @@ module active_edge_updater (
         .WIDTH(72),
         .DEPTH(4)
     ) old_entries (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(activity),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(read_return),

@@ -30,6 +30,7 @@ module cutter_lane #(
     localparam logic [1:0] PHASE_RIGHT = 2'd2;
 
     logic gated_clk;
+    logic unit_enable;
     logic active;
 
     // staging register
@@ -161,9 +162,11 @@ module cutter_lane #(
     logic [2:0]  shot_shape;
 
     // wake on a trapezoid at the queue or on any work held
+    assign unit_enable = pop_valid || active;
+
     clock_gate gate (
         .clk(clk),
-        .enable(pop_valid || active),
+        .enable(unit_enable),
         .scan_enable(scan_enable),
         .gated_clk(gated_clk)
     );
@@ -240,7 +243,9 @@ module cutter_lane #(
         .WIDTH(82),
         .DEPTH(STAGING_DEPTH)
     ) records (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(staging_issue),
@@ -257,7 +262,9 @@ module cutter_lane #(
         .WIDTH(48),
         .DEPTH(STAGING_DEPTH)
     ) divisions (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(divider_out_valid && divider_out_height),
@@ -388,7 +395,9 @@ module cutter_lane #(
         .WIDTH(64),
         .DEPTH(FIGURE_DEPTH)
     ) figures (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(generator_load),
@@ -404,7 +413,9 @@ module cutter_lane #(
         .WIDTH(50),
         .DEPTH(2)
     ) slices (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(divider_out_valid && !divider_out_height && !slice_full),

@@ -14,6 +14,7 @@ module lane_queue (
 );
 
     logic gated_clk;
+    logic unit_enable;
 
     logic        inbox_pop;
     logic [47:0] inbox_head;
@@ -48,9 +49,11 @@ module lane_queue (
     logic        transfer;
 
     // wake on a push or on anything held
+    assign unit_enable = push_valid || !empty;
+
     clock_gate gate (
         .clk(clk),
-        .enable(push_valid || !empty),
+        .enable(unit_enable),
         .scan_enable(scan_enable),
         .gated_clk(gated_clk)
     );
@@ -60,7 +63,9 @@ module lane_queue (
         .WIDTH(48),
         .DEPTH(4)
     ) inbox (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(push_valid && push_ready),

@@ -5,6 +5,8 @@ module register_fifo #(
     parameter int DEPTH = 2
 ) (
     input  logic             clk,
+    input  logic             unit_clk,
+    input  logic             unit_enable,
     input  logic             rst_n,
     input  logic             scan_enable,
     input  logic             push,
@@ -46,7 +48,7 @@ module register_fifo #(
     assign head_next = ring_empty ? push_data : ring[read_pointer];
 
     // pointers and count
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
             read_pointer <= '0;
@@ -67,14 +69,16 @@ module register_fifo #(
     end
 
     // Clock each entry through its own gate: the kit has no enable flop, and a gate per
-    // entry costs far less than a multiplexer per bit.
+    // entry costs far less than a multiplexer per bit. The entry and head gates take the
+    // ungated clk and fold in unit_enable, the enable of the gate that makes unit_clk, so
+    // that no register sits behind two gates in series.
     for (genvar index = 0; index < RING; index++) begin : slots
         logic             slot_clk;
         logic [WIDTH-1:0] value;
 
         clock_gate gate (
             .clk(clk),
-            .enable(ring_push && (write_pointer == POINTER_WIDTH'(index))),
+            .enable(unit_enable && ring_push && (write_pointer == POINTER_WIDTH'(index))),
             .scan_enable(scan_enable),
             .gated_clk(slot_clk)
         );
@@ -91,7 +95,7 @@ module register_fifo #(
 
     clock_gate head_gate (
         .clk(clk),
-        .enable(head_load),
+        .enable(unit_enable && head_load),
         .scan_enable(scan_enable),
         .gated_clk(head_clk)
     );

@@ -26,6 +26,7 @@ module shot_output #(
     localparam int OUTPUT_CAPACITY = PREFETCH_DEPTH + 1;
 
     logic gated_clk;
+    logic unit_enable;
 
     // merge
     logic [LANE_WIDTH-1:0] turn;
@@ -83,9 +84,12 @@ module shot_output #(
     logic                  prefetch_full;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // wake while any shot is offered or held
+    assign unit_enable = !quiet;
+
     clock_gate gate (
         .clk(clk),
-        .enable(!quiet),
+        .enable(unit_enable),
         .scan_enable(scan_enable),
         .gated_clk(gated_clk)
     );
@@ -135,7 +139,9 @@ module shot_output #(
         .WIDTH(65 + LANE_WIDTH),
         .DEPTH(2)
     ) merge (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(merge_push),
@@ -162,7 +168,9 @@ module shot_output #(
         .WIDTH(64),
         .DEPTH(2)
     ) spill_buffer (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(spill),
@@ -244,7 +252,9 @@ module shot_output #(
         .WIDTH(65 + LANE_WIDTH),
         .DEPTH(PREFETCH_DEPTH)
     ) prefetch (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(unit_enable),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(prefetch_push),

@@ -96,7 +96,9 @@ module trapezoid_former #(
         .WIDTH(60),
         .DEPTH(4)
     ) entries (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
+        .unit_enable(activity),
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(fifo_push),
