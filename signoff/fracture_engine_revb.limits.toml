@@ -76,3 +76,10 @@ load_ff = 20
 figure = "bench_shots_per_kcycle"
 min = 475
 
+
+# clock network power on the workload at typical (release 1.1): release 1.0 drew 58.6 mW of
+# 105.1 mW in its clock network, 41.3 mW of it in 2,234 sg13g2_buf_16 tree buffers; a tree with
+# leaf drivers sized for their load needs about half
+[[goal]]
+figure = "clock_power_mw"
+max = 29
