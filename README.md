@@ -21,6 +21,24 @@ registers in [doc/interface.rst](doc/interface.rst), integration notes in
 the closure in [runs/closure.rst](runs/closure.rst) and
 [runs/clock_balance.rst](runs/clock_balance.rst).
 
+## Releases
+
+| Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
+|---|---|---|---|
+| 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
+| 1.1 | in work | not run | The clock network rebuilt for power and insertion delay (one gate per register, a root buffer at each clock port, sized leaves, no balance chains) |
+
+A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
+empty `build/` (`make -j2 signoff POST_THREADS=8 PNR_THREADS=8
+SIGNOFF_JOBS=8` on a 15-core machine) took 4 hours 2 minutes and ended
+`SIGNOFF PASS` for both revisions, with setup +0.032586 ns, hold +0.032763
+ns, 105.094 mW and the clock check's 3.834 to 4.109 ns and 0.275 ns, equal to
+`runs/signoff.csv` and the figures below. Its mutants check passed with
+three survivors: `u_control_registers.counted_malformed` never reset,
+`u_active_edge_updater.busy` never reset, and `u_shot_output.bank_write[1]`
+stuck at 1 in `bank_enable`. They are listed under the known weaknesses,
+since the testbench is locked at release 1.0.
+
 ## Status
 
 Both revisions are signed off: `signoff run ... --release` gives `SIGNOFF
@@ -163,6 +181,11 @@ Known weaknesses, listed and not yet mended:
   what catches them.
 - The routed repair stage's line "Cells changed or added" counts the 13
   SRAMs too, since it never locks them; its records give the real counts.
+- Three mutants survive the bench at release 1.0: the reset of
+  `u_control_registers.counted_malformed` removed, the reset of
+  `u_active_edge_updater.busy` removed, and `u_shot_output.bank_write[1]`
+  stuck at 1 in `bank_enable`. The testbench is locked for release 1.1, so
+  they wait for its next change.
 
 ## Targets and results
 
@@ -233,6 +256,10 @@ Other targets:
 | `make clock-check` | the clock-tree insertion delay, skew and slew of the final database in each mode |
 | `make lanes` | the workload at one and at two lanes |
 | `make revb` | revision B by its ECO on revision A's final database, into `build/revb` |
-| `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks and sign-off of both (about three hours on eight threads) |
+| `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks and sign-off of both (about four hours on eight threads, 4 h 2 min for release 1.0 on 15 cores) |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. The layout
+stages run on `PNR_THREADS` and `POST_THREADS` threads, 8 by default, which is
+what every recorded run used. Their results depend on the thread count, so a
+plain `make signoff` rebuilds what this README reports, and a run at another
+count is a different run.
