@@ -442,6 +442,67 @@ state so that the unit always wakes up. ``SCE`` is on ``scan_enable``. There
 is no latch, no clock mux other than the gate, and no combinational loop.
 Every flop has an asynchronous active-low reset or none.
 
+Every register has exactly one gate between the clock root and its clock pin.
+The entries and the head of a register FIFO have gates of their own, and each
+of those takes the AND of the unit's enable and its own, and is clocked from
+the root rather than from the unit's gate. Two gates in series would add a
+gate's delay and a branch level to every register behind them, which the
+tree can only balance with delay cells on every other branch.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock port drives one root buffer beside its pin, so the chip's tree
+sees one input pin and a short wire. The ``clk_core`` pin faces the vertex
+buffer, so its root stands just clear of the SRAM's halo, and the ``clk_reg``
+pin lies in the north strip, so its root stands just south of the strip.
+
+The trunk is built level by level rather than by the tree builder. A buffer at
+the centre of the clock's sinks takes the root's wire, and each level below it
+splits its group into four groups of equal count, with a buffer at the centre
+of each, until a group holds at most eight sinks. Every gate copy, gate
+stand-in and ungated SRAM therefore lies the same number of buffers below the
+root. Each gate is copied by region, so that a copy serves at most 48
+registers within 150 um and is placed at their centre. Registers without a
+gate are grouped in the same way behind a stand-in buffer in the gate's place.
+
+Below each gate copy or stand-in, a drive buffer beside it feeds leaf buffers,
+and each leaf buffer takes at most eight registers within 100 um, which the
+kit's fanout limit of 8 requires on clock nets too. Leaves start as
+``sg13g2_buf_4``, the cell sized for eight register clock pins and their wire.
+The branches are then trimmed by drive strength on the placed wires. Each
+trunk level from the top, then each drive buffer and each leaf buffer, steps
+one size down where its registers are early and one size up where they are
+late, with drive and leaf buffers between sizes 2 and 8. No branch holds more
+than two single-load buffers in a row, and no delay chain is added after the
+tree is built. SRAM clock pins keep a gate copy of their own with no branch
+below it, so that they are clocked early.
+
+In ``shift`` one tester clock drives both ports, and ``clk_reg``'s 72 registers
+lie near its port. Its root and trunk centre are delay cells
+(``sg13g2_dlygate4sd3_1``), which bring its insertion delay near
+``clk_core``'s, and its drive and leaf buffers are trimmed to ``clk_core``'s
+median.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Clock tree target, slow corner unless stated
+     - Bar
+   * - ``clk_core`` insertion delay to any register in ``func``
+     - 2.0 ns
+   * - Skew within each clock, both modes
+     - 0.300 ns
+   * - Clock-pin slew
+     - 150 ps
+   * - Single-load buffers in a row in any branch
+     - 2
+   * - Clock network power on the workload, typical
+     - 29 mW
+   * - Setup and hold slack, every mode and corner, signed off
+     - +0.033 ns, release 1.0's
+
 Scan
 ~~~~
 

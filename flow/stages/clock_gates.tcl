@@ -139,3 +139,222 @@ proc clone_clock_gates {max_sinks max_span_um min_sinks} {
     puts "Clock gate copies added: $clones"
     return $clones
 }
+
+# Build a two-level branch below a clock net
+# Drive buffers beside the source each feed up to eight leaf buffers, and each leaf buffer takes up
+# to eight sinks at the centre of its group, so every branch has the same depth.
+proc build_branch {net points x y name} {
+    global clock_drive_buffer clock_leaf_buffer clock_leaf_diameter
+    set block [ord::get_db_block]
+    set drive_master [[ord::get_db] findMaster $clock_drive_buffer]
+    set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+    set groups [split_sinks $points 8 [expr {round($clock_leaf_diameter * [$block getDbUnitsPerMicron])}]]
+    set drives 0
+    set leaves 0
+    for {set first 0} {$first < [llength $groups]} {incr first 8} {
+        set drive [odb::dbInst_create $block $drive_master "${name}_drive_$drives"]
+        set drive_net [odb::dbNet_create $block "${name}_drive_${drives}_net"]
+        $drive_net setSigType CLOCK
+        [$drive findITerm A] connect $net
+        [$drive findITerm X] connect $drive_net
+        $drive setLocation [expr {round($x)}] [expr {round($y)}]
+        $drive setPlacementStatus PLACED
+        incr drives
+        foreach group [lrange $groups $first [expr {$first + 7}]] {
+            # Hang a lone sink on the drive net, which keeps single-load buffers to two in a row
+            if {[llength $group] == 1} {
+                set iterm [lindex $group 0 2]
+                $iterm disconnect
+                $iterm connect $drive_net
+                continue
+            }
+            lassign [group_centre $group] leaf_x leaf_y
+            set leaf [odb::dbInst_create $block $leaf_master "${name}_leaf_$leaves"]
+            set leaf_net [odb::dbNet_create $block "${name}_leaf_${leaves}_net"]
+            $leaf_net setSigType CLOCK
+            [$leaf findITerm A] connect $drive_net
+            [$leaf findITerm X] connect $leaf_net
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            $leaf setLocation [expr {round($leaf_x)}] [expr {round($leaf_y)}]
+            $leaf setPlacementStatus PLACED
+            incr leaves
+        }
+    }
+    return [list $drives $leaves]
+}
+
+# The register and latch clock pins on a net, as {x y iterm} points
+proc register_sinks {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]] || [string match sg13g2_buf* [$master getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend points [list $x $y $iterm]
+    }
+    return $points
+}
+
+# Give every clock gate copy its branch, and registers without a gate a stand-in for one
+# The stand-in is a buffer in the gate's place, so that ungated registers sit at a gated register's
+# depth. SRAM clock pins keep their own gate copy with no branch, so that they stay early.
+proc build_gate_branches {root_nets} {
+    global clock_gate_standin gate_max_sinks gate_max_span gate_min_sinks
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set branches 0
+    set drives 0
+    set leaves 0
+    foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set points [register_sinks $net]
+        if {[llength $points] == 0} {
+            continue
+        }
+        lassign [$gate getLocation] x y
+        lassign [build_branch $net $points $x $y [$gate getName]] added_drives added_leaves
+        incr branches
+        incr drives $added_drives
+        incr leaves $added_leaves
+    }
+    set standin_master [[ord::get_db] findMaster $clock_gate_standin]
+    set standins 0
+    foreach root_net $root_nets {
+        set net [$block findNet $root_net]
+        set points [register_sinks $net]
+        if {[llength $points] == 0} {
+            continue
+        }
+        set max_span [expr {round($gate_max_span * $dbu)}]
+        foreach group [split_sinks $points $gate_max_sinks $max_span] {
+            lassign [group_centre $group] x y
+            set name "${root_net}_standin_$standins"
+            set standin [odb::dbInst_create $block $standin_master $name]
+            set standin_net [odb::dbNet_create $block "${name}_net"]
+            $standin_net setSigType CLOCK
+            [$standin findITerm A] connect $net
+            [$standin findITerm X] connect $standin_net
+            $standin setLocation [expr {round($x)}] [expr {round($y)}]
+            $standin setPlacementStatus PLACED
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $standin_net
+            }
+            lassign [build_branch $standin_net $group $x $y $name] added_drives added_leaves
+            incr standins
+            incr branches
+            incr drives $added_drives
+            incr leaves $added_leaves
+        }
+    }
+    puts "Clock branches: $branches ($standins behind a gate stand-in), $drives drive buffers, $leaves leaf buffers"
+}
+
+# Split points into four groups of equal count, by the median of the longer side and then of each half
+proc split_four {points} {
+    set halves {}
+    foreach part [split_two $points] {
+        lappend halves {*}[split_two $part]
+    }
+    return [lmap part $halves {expr {[llength $part] > 0 ? $part : [continue]}}]
+}
+proc split_two {points} {
+    if {[llength $points] < 2} {
+        return [list $points {}]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Build one level of a trunk and the levels below it
+# Each buffer stands at the centre of its group and feeds four groups of equal count, so that every
+# sink lies the same number of buffers below the root.
+proc build_trunk_level {net points levels masters name} {
+    set block [ord::get_db_block]
+    if {$levels == 0} {
+        foreach point $points {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return 0
+    }
+    set master [[ord::get_db] findMaster [lindex $masters 0]]
+    set added 0
+    set index 0
+    foreach part [split_four $points] {
+        lassign [group_centre $part] x y
+        set buffer [odb::dbInst_create $block $master "${name}_$index"]
+        set buffered [odb::dbNet_create $block "${name}_${index}_net"]
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        incr added
+        incr added [build_trunk_level $buffered $part [expr {$levels - 1}] [lrange $masters 1 end] "${name}_$index"]
+        incr index
+    }
+    return $added
+}
+
+# Build the trunk from a clock root to every sink on its net
+# A buffer at the centre of the sinks takes the root's wire, and levels of four below it reach groups
+# of at most group_sinks.
+proc build_trunk {root_net center_master level_masters group_sinks name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $root_net]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend points [list $x $y $iterm]
+    }
+    set levels 0
+    while {[llength $points] > $group_sinks * (4 ** $levels)} {
+        incr levels
+    }
+    lassign [group_centre $points] x y
+    set center [odb::dbInst_create $block [[ord::get_db] findMaster $center_master] "${name}_center"]
+    set center_net [odb::dbNet_create $block "${name}_center_net"]
+    $center_net setSigType CLOCK
+    [$center findITerm A] connect $net
+    [$center findITerm X] connect $center_net
+    $center setLocation [expr {round($x)}] [expr {round($y)}]
+    $center setPlacementStatus PLACED
+    set masters [lrange $level_masters end-[expr {$levels - 1}] end]
+    set added [build_trunk_level $center_net $points $levels $masters $name]
+    puts "Clock trunk $name: [llength $points] sinks, $levels levels of four below the centre, [expr {$added + 1}] buffers"
+}

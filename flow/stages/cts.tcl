@@ -10,9 +10,46 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_floor [expr {round($strip_y * $dbu)}]
 
-# Clone the clock gates by region
-source [file join $stage_dir clock_gates.tcl]
-clone_clock_gates $gate_max_sinks $gate_max_span $gate_min_sinks
+# Buffer each clock port beside its pin
+# The chip's tree then sees one input and a short wire, and the block's trunk starts at its edge. A
+# port in the north strip gets its buffer just south of the strip, which revision B gives away.
+set clock_roots {}
+foreach {port root_buffer} [list clk_core $clock_root_buffer clk_reg $clock_reg_delay] {
+    set root_master [[ord::get_db] findMaster $root_buffer]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set root [odb::dbInst_create $block $root_master ${port}_root]
+    set root_net [odb::dbNet_create $block ${port}_root_net]
+    $root_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $root_net
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$root_master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min($strip_floor - [$root_master getHeight] - round(2 * 3.78 * $dbu), [$pin_box yMin]))}]
+
+    # Step off any SRAM and its halo, up or down, whichever is nearer
+    set halo [expr {round(($macro_halo + 2) * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x + [$root_master getWidth] > [$box xMin] - $halo && $x < [$box xMax] + $halo
+                && $y + [$root_master getHeight] > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+            set below [expr {[$box yMin] - $halo - [$root_master getHeight]}]
+            set above [expr {[$box yMax] + $halo}]
+            set y [expr {$y - $below < $above - $y ? $below : $above}]
+        }
+    }
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    lappend clock_roots $root
+}
 
 # Buffer the SRAM outputs at their pins
 # The pin nets are kept from repair, which would otherwise rebuffer them by load alone.
@@ -23,8 +60,25 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchi
 # Give each SRAM its own buffer on data nets that several SRAMs share
 buffer_shared_sram_inputs $sram_masters $sram_input_buffer {A_DIN*}
 
-# Legalize the gate copies and the moved flops
+# Clone the clock gates by region
+source [file join $stage_dir clock_gates.tcl]
+clone_clock_gates $gate_max_sinks $gate_max_span $gate_min_sinks
+
+# Give each gate copy, and each group of registers without a gate, the same two-level branch
+build_gate_branches {clk_core_root_net clk_reg_root_net}
+
+# Legalize the gate copies, their branches and the moved flops, and fix the clock roots
 detailed_placement
+foreach root $clock_roots {
+    set port [$block findBTerm [string map {_root ""} [$root getName]]]
+    set distance [expr {double(abs([[$port getBBox] xMin] - [lindex [$root getLocation] 0]) \
+        + abs([[$port getBBox] yMin] - [lindex [$root getLocation] 1])) / $dbu}]
+    puts [format "Clock root %s: %.1f um from its pin" [$root getName] $distance]
+    if {$distance > $clock_root_reach} {
+        utl::error FLW 72 "Clock root [$root getName] lies $distance um from its pin."
+    }
+    $root setPlacementStatus FIRM
+}
 
 # Give each tie cell at most 8 loads
 # Synthesis ties every unused flop reset and each SRAM's mask and delay pins to one cell, whose net then
@@ -43,257 +97,17 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage repaired
 
-# Build the trees of clk_core and clk_reg
-# The kit's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks. The trunk to the
-# gate copies crosses the die, and buffers 600 um apart gave it four levels where 200 um gave nine,
-# which cut the mean insertion delay at slow from 3.19 to 2.96 ns. The nets keep the default rule,
-# since a non-default rule on the tree can stop repair_timing afterwards (ODB-0445).
-clock_tree_synthesis \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 600 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
-    -apply_ndr none \
-    -delay_buffer_derate $clock_delay_buffer_derate \
-    -repair_clock_nets
+# Build the trunks of clk_core and clk_reg
+# A buffer at the centre of each clock's sinks takes the root's wire, and levels of four below it,
+# each at the centre of its group, reach the gate copies, the gate stand-ins and the ungated SRAMs in
+# groups of at most clock_trunk_group. Every sink then lies the same number of buffers below its
+# root, which is what balances the tree. The tree builder's own trunk had sinks one level apart.
+# clk_reg's few registers lie near its port, and in shift one tester clock drives both ports, so its
+# root and centre are delay cells that bring it near clk_core's insertion delay without a chain.
+set trunk_masters {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
+build_trunk clk_core_root_net sg13g2_buf_16 $trunk_masters $clock_trunk_group clk_core_trunk
+build_trunk clk_reg_root_net $clock_reg_delay $trunk_masters $clock_trunk_group clk_reg_trunk
 
-# Take out the tree builder's delay buffers, which the balance pass below replaces
-if {$clock_balance} {
-    source [file join $stage_dir clock_balance.tcl]
-    puts "Tree delay buffers removed: [remove_tree_delay_buffers]"
-}
-
-# Take out the delay buffers in front of the SRAM clock pins
-# The tree builder delays each SRAM's clock to match the registers. An SRAM needs 0.8 ns of hold on
-# its inputs at slow, and its read paths bind, so an early SRAM clock helps both. The chain of
-# single-load delay buffers ahead of each A_CLK, and ahead of a gate copy that serves it alone, is
-# removed.
-set delay_buffers_removed 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set clock_pin [$inst findITerm A_CLK]
-    if {$clock_pin eq "NULL"} {
-        continue
-    }
-    while {1} {
-        set net [$clock_pin getNet]
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
-            break
-        }
-        if {[string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
-            set clock_pin [[$driver getInst] findITerm CLK]
-            continue
-        }
-        if {![string match delaybuf* [[$driver getInst] getName]]} {
-            break
-        }
-        set buffer [$driver getInst]
-        set input_net [[$buffer findITerm A] getNet]
-        $clock_pin disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        $clock_pin connect $input_net
-        incr delay_buffers_removed
-    }
-}
-puts "Delay buffers removed ahead of SRAM clock pins: $delay_buffers_removed"
-
-# Move each clock gate to the centre of its loads
-# The tree builder puts the root of each gate's branch among the registers, away from the copy's
-# place, and the gate's weak output then drives a long wire.
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {[llength $loads] == 0} {
-        continue
-    }
-    lassign [group_centre $loads] x y
-    lassign [$inst getLocation] gate_x gate_y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > 50 * $dbu} {
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
-        incr gates_moved
-    }
-}
-puts "Clock gates moved to their loads: $gates_moved"
-
-# Buffer each clock gate whose loads are not beside it
-# A gate copy's output drove 225 fF at global route with 1.4 ns of slew, since the tree's nets are
-# left out of repair. A strong buffer beside the gate takes every load that is further than 20 um.
-set gate_buffers 0
-set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [$inst findITerm GCLK]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    lassign [$inst getLocation] gate_x gate_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lassign [$iterm getAvgXY] found x y
-            if {abs($x - $gate_x) + abs($y - $gate_y) > 20 * $dbu} {
-                lappend far $iterm
-            }
-        }
-    }
-    if {[llength $far] == 0} {
-        continue
-    }
-    set name "[$inst getName]_drive"
-    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
-    set driven [odb::dbNet_create $block "${name}_net"]
-    $driven setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $driven
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $driven
-    }
-    $buffer setLocation $gate_x $gate_y
-    $buffer setPlacementStatus PLACED
-    incr gate_buffers
-}
-puts "Clock gates given a drive buffer: $gate_buffers"
-
-# Split tree buffers that drive more than 8 sinks
-# On small gated nets the builder drives up to 16 sinks from one buffer. A copy of the buffer on the
-# same input takes each further group of 8, ordered by position, so the depth stays the same.
-proc split_loads {inst limit} {
-    set block [ord::get_db_block]
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
-        }
-    }
-    if {[llength $sinks] <= $limit} {
-        return 0
-    }
-    set sinks [lmap item [lsort -integer -index 0 $sinks] {lindex $item 1}]
-    set input_net [[$inst findITerm A] getNet]
-    set copies 0
-    for {set first $limit} {$first < [llength $sinks]} {incr first $limit} {
-        incr copies
-        set name "[$inst getName]_split_$copies"
-        set copy [odb::dbInst_create $block [$inst getMaster] $name]
-        set copy_net [odb::dbNet_create $block "${name}_net"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input_net
-        [$copy findITerm X] connect $copy_net
-        set x 0
-        set y 0
-        set group [lrange $sinks $first [expr {$first + $limit - 1}]]
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found sink_x sink_y
-            set x [expr {$x + $sink_x}]
-            set y [expr {$y + $sink_y}]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-    }
-    return $copies
-}
-set copies 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
-        incr copies [split_loads $inst 8]
-    }
-}
-puts "Tree buffers added to keep 8 sinks a buffer: $copies"
-
-# Buffer the far sinks of each leaf net
-# The few registers without a gate hang on leaf nets that cross the die, and their clock pins saw
-# 190 ps of slew at slow on 172 fF of wire. Sinks more than clock_leaf_reach from the driver go behind a
-# buffer at the centre of each group of them.
-proc buffer_far_sinks {inst distance_um} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set limit [expr {round($distance_um * $dbu)}]
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    lassign [$output getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_buf* $master] || [string match sg13g2_*lgcp* $master]} {
-            return 0
-        }
-        if {![string match sg13g2_*df* $master] && ![string match sg13g2_dll* $master] && ![string match RM_* $master]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-            lappend far [list $x $y $iterm]
-        }
-    }
-    if {[llength $far] == 0} {
-        return 0
-    }
-    set master [[ord::get_db] findMaster sg13g2_buf_4]
-    set added 0
-    foreach group [split_sinks $far 8 [expr {$distance_um / 2}]] {
-        lassign [group_centre $group] x y
-        set name "[$inst getName]_far_$added"
-        set buffer [odb::dbInst_create $block $master $name]
-        set buffered [odb::dbNet_create $block "${name}_net"]
-        $buffered setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffered
-        foreach point $group {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $buffered
-        }
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
-        incr added
-    }
-    return $added
-}
-set far_buffers 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] && ![string match *_far_* [$inst getName]]} {
-        incr far_buffers [buffer_far_sinks $inst $clock_leaf_reach]
-    }
-}
-puts "Tree buffers added for far sinks: $far_buffers"
 global_connect
 
 # Move tree buffers and clock gates out of the north strip
@@ -303,10 +117,7 @@ proc clock_cell {inst} {
     if {[string match sg13g2_*lgcp* $master]} {
         return 1
     }
-    if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
-        return 1
-    }
-    if {[string match sg13g2_buf* $master]} {
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
                 return 1
@@ -332,17 +143,26 @@ puts "Clock cells moved out of the north strip: $moved"
 detailed_placement
 check_placement -verbose
 
-# Balance the branches on the placed wires
-# clk_reg is delayed to clk_core's latest arrival, since one tester clock drives both ports in shift.
-if {$clock_balance} {
-    set ::clock_tree_built 1
-    read_constraints
-    lassign [balance_clock clk_core $clock_balance_buffer $clock_balance_step clkbal_core] core_low core_high
-    balance_clock clk_reg $clock_balance_buffer $clock_balance_step clkbal_reg $core_high
-    global_connect
-    detailed_placement
-    check_placement -verbose
+# Trim the branches by drive strength on the placed wires
+# Each trunk level from the top takes the offset of its quadrant, the drive buffers that of a gate
+# copy's branch, and the leaf buffers the rest. Drive and leaf buffers stop at size 8, since a larger
+# input loads the weak gate or the drive buffer above more than it gains. clk_reg is trimmed to
+# clk_core's median, since one tester clock drives both ports in shift.
+source [file join $stage_dir clock_trim.tcl]
+set ::clock_tree_built 1
+read_constraints
+set trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set drive_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+foreach pattern {clk_core_trunk_? clk_core_trunk_?_? clk_core_trunk_?_?_? clk_core_trunk_?_?_?_?} {
+    trim_branches clk_core $pattern $trunk_sizes $clock_trim_tolerance $clock_trim_rounds
 }
+trim_branches clk_core *_drive_* $drive_sizes $clock_trim_tolerance $clock_trim_rounds
+set core_median [trim_branches clk_core *_leaf_* $leaf_sizes $clock_trim_tolerance $clock_trim_rounds]
+trim_branches clk_reg *_drive_* $drive_sizes $clock_trim_tolerance $clock_trim_rounds $core_median
+trim_branches clk_reg *_leaf_* $leaf_sizes $clock_trim_tolerance $clock_trim_rounds $core_median
+detailed_placement
+check_placement -verbose
 
 # Check that no clock cell is left in the strip
 set in_strip 0

@@ -25,7 +25,8 @@ set_dont_use_cells
 set block [ord::get_db_block]
 
 # The clock balance round, with the step that a chain buffer added at the tree stage
-set eco_clock_balance [expr {[info exists ::env(ECO_CLOCK_BALANCE)] ? $::env(ECO_CLOCK_BALANCE) : 1}]
+# It runs only where the tree stage balanced with chains (clock_balance in settings.tcl).
+set eco_clock_balance [expr {[info exists ::env(ECO_CLOCK_BALANCE)] ? $::env(ECO_CLOCK_BALANCE) : $clock_balance}]
 set eco_clock_balance_step 0.14
 
 # Read the routed parasitics that extract.tcl wrote

@@ -76,7 +76,7 @@ remove_fillers
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
-if {$mode eq "func" && $clock_round} {
+if {$mode eq "func" && $clock_round && $clock_balance} {
     # A third balance round on clk_core, on the extraction that holds the routed ECO's two rounds
     # The rounds before it measure their own buffers without wires, and the run of commit f7757b9's
     # clock check read 0.393 ns of clk_core skew after them (3.716 to 4.109 ns, five registers of one
@@ -92,6 +92,8 @@ if {$mode eq "func" && $clock_round} {
     puts [format "Clock close round clk_core: %d registers, insertion %.3f to %.3f ns, goal %.3f ns, %d branches delayed by %d buffers" \
         [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $goal [dict size $delayed] \
         [tcl::mathop::+ 0 {*}[lmap chain [dict values $delayed] {lindex $chain 0}]]]
+}
+if {$mode eq "func" && $clock_round} {
     source [file join $stage_dir sram_clocks.tcl]
     buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
 }

@@ -5,7 +5,7 @@ POST_STAGES := $(POST_ROOT)/flow/stages
 POST_BUILD ?= $(POST_ROOT)/build/post
 POST_INPUT ?= $(POST_ROOT)/build/pnr/6_scan_stitch.odb
 PNR_SETTINGS ?= $(POST_ROOT)/flow/stages/settings.tcl
-POST_THREADS ?= 4
+POST_THREADS ?= 8
 POST_PYTHON ?= python3
 SRAM_VIEWS ?= $(POST_ROOT)/build/synth/views
 
@@ -45,7 +45,7 @@ $(POST_BUILD)/6_scan_stitch.odb: $(POST_INPUT) | $(POST_BUILD)
 	cp $< $@
 
 # Each stage reads the one before, so make restarts from the stage whose script changed
-$(POST_BUILD)/7_cts.odb: $(POST_BUILD)/6_scan_stitch.odb $(POST_STAGES)/cts.tcl $(POST_STAGES)/clock_gates.tcl $(POST_STAGES)/clock_balance.tcl \
+$(POST_BUILD)/7_cts.odb: $(POST_BUILD)/6_scan_stitch.odb $(POST_STAGES)/cts.tcl $(POST_STAGES)/clock_gates.tcl $(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/clock_trim.tcl \
 		$(POST_STAGES)/sram_outputs.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,cts,,7_cts)

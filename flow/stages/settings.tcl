@@ -72,10 +72,6 @@ set gate_min_sinks 8
 set sram_output_buffer sg13g2_buf_2
 set sram_input_buffer sg13g2_buf_2
 set capture_distance 20
-# Sinks further than this from their leaf buffer get a buffer of their own. At 150 um, leaf nets
-# that the router detoured round an SRAM gave 338 ps of clock-pin slew at typical at sinks 130 um
-# from their buffer (closure run).
-set clock_leaf_reach 80
 
 # Nets that the global route detours round an SRAM (detours.tcl): guides at least this long, in um,
 # and longer than the ratio times the pins' half-perimeter plus the extra length, in um. Their weak
@@ -91,11 +87,24 @@ set detour_inverter sg13g2_inv_8
 # inside their limits, and 23 slew and 10 capacitance misses were left.
 set electrical_margin 20
 
-# Clock tree balance
-# The tree builder's delay-buffer derate, which left its 518 delay buffers unchanged at 0, and the
-# pass that delays early branches after the tree is edited (clock_balance.tcl), 1 to run it. Each
-# line is a plain value, since scripts/check_floorplan.py reads this file too.
-set clock_delay_buffer_derate 1.0
-set clock_balance 1
+# Clock tree
+# Each clock port drives one root buffer beside its pin, and a trunk of buffers in levels of four
+# from it reaches the gate copies in groups of at most the trunk group (cts.tcl). Below each gate
+# copy, and below a stand-in buffer for each group of ungated registers, a drive buffer feeds leaf
+# buffers of eight sinks within the leaf diameter. The trim resizes drive and leaf buffers whose
+# registers lie more than the tolerance off the median. The balance pass (clock_balance.tcl), 1 to
+# run it, delays early branches with chains of the balance buffer, which release 1.1 leaves out.
+# Each line is a plain value, since scripts/check_floorplan.py reads this file too.
+set clock_root_buffer sg13g2_buf_16
+set clock_root_reach 150
+set clock_reg_delay sg13g2_dlygate4sd3_1
+set clock_trunk_group 8
+set clock_gate_standin sg13g2_buf_1
+set clock_drive_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_leaf_diameter 100
+set clock_trim_tolerance 0.04
+set clock_trim_rounds 3
+set clock_balance 0
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.15
