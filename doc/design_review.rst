@@ -10,7 +10,10 @@ from the testbench's mutant runs. Row 24 gives the reasoning behind the
 crossing check that fixes row 15. Rows 25 to 31 came from the sign-off of the
 first full layout and the closure runs after it, and rows 32 to 35 from the
 closure run's own sign-off, and rows 36 to 38 from the release run's
-sign-off (commit ad44808).
+sign-off (commit ad44808). Rows 41 to 44 are release 1.0's clock network,
+found when its power and insertion delay were measured, and row 45 collects
+the review of release 1.1's clock plan, made independently of its writing
+from the plan, the scripts and the RTL change before they landed.
 
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
@@ -270,3 +273,34 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - A closing pass after the last pass, on its extraction: revision B's routed repair (sizing-only setup repair, hold repair, each mode in a session of its own, then a global and detailed route of the touched nets), with a third ``clk_core`` round first that delays only branches more than 0.22 ns below the latest register, and a buffer at each SRAM clock pin over 0.120 ns of slew.
      - fixed: sign-off setup +0.033 ns, hold +0.033 ns at fast, clock check skew 0.275 ns and clock-pin slew 0.131 ns (run of commit fa3c64c)
      - ``flow/stages/eco_size.tcl``, ``flow/stages/eco_route.tcl``, ``flow/stages/sram_clocks.tcl``, ``runs/closing_pass.rst``; sign-off's slack checks and ``make clock-check``.
+   * - 41
+     - The ``clk_core`` port drove 317 fF at 0.508 ns of slew to the tree builder's root buffer about a millimetre inside the block, so the chip's tree saw that load on the block's pin (release 1.0, ``make signoff`` of commit bd7fd65).
+     - serious
+     - A root buffer beside each clock port (``clk_core``'s 77 um from its pin, clear of the vertex buffer's halo; ``clk_reg``'s south of the north strip), placed and fixed before the tree.
+     - fixed at the tree stage: the port sees one ``sg13g2_buf_16`` input and 38 fF (tree stage trials)
+     - ``flow/stages/cts.tcl``; the stage stops when a root lies more than 150 um from its pin; the views' clock pin capacitance.
+   * - 42
+     - Registers behind two clock gates in series: 38 of the 48 gates (every register FIFO's entry and head gates) took their unit's gated clock, so ``lane[0].u_cutter_lane.figures`` and the other FIFOs sat a gate and a tree level deeper than their units' other registers, and the tree balanced every other branch up to them.
+     - serious
+     - Each FIFO's entry and head gates take the ungated clock and the AND of the unit's enable and their own; the pointers and count stay on the unit's gated clock (commit 2620013).
+     - fixed: no gate in series in the synthesized netlist; equiv proves the new netlist equal to release 1.0's in every register's next state and clock
+     - sign-off's ``equiv``, ``rtl`` and the locked bench (16 of 16), ``make xprop``, ``make scan-check``.
+   * - 43
+     - The tree was balanced by chains of single-load ``sg13g2_buf_2`` cells added after it was built (2,465 ``clkbal_*`` cells, up to 26 in a row, and the routed ``clkeco_*``, ``clklast_*`` and ``clkclose_*`` rounds), which set about 2 ns of the 4 ns insertion delay and 8.9 mW.
+     - serious
+     - The tree is balanced by its structure: an own trunk in levels of four that puts every gate copy at the same depth, a drive buffer and leaves below every gate copy or stand-in, and a trim of trunk, drive and leaf sizes. The balance rounds are off (``clock_balance`` 0). The project's clock check fails a run of more than two single-load buffers.
+     - open: the tree stage reads at most two single-load buffers in a row; the routed result is in ``runs/signoff.rst``
+     - ``scripts/clock_tree_check.tcl``, which fails release 1.0's final database on its runs; ``runs/clock_tree.rst``.
+   * - 44
+     - The tree builder drove its leaves with the strongest cell, 2,234 ``sg13g2_buf_16`` driving four to eight sinks each, whose inputs alone (about 36 pF) outweighed every register clock pin together and drew 41.3 mW.
+     - serious
+     - Leaves are ``sg13g2_buf_4`` for eight sinks within 100 um, trimmed between sizes 2 and 8; drive buffers beside each gate are ``sg13g2_buf_8``.
+     - open until sign-off's ``clock_power_mw`` is read on the routed run (about 27 mW on the tree stage's default-activity estimate, against 67 mW for release 1.0 on the same estimate)
+     - sign-off's ``power`` figure ``clock_power_mw`` and the goal of 29 mW; ``runs/clock_power.rst``.
+   * - 45
+     - Review of release 1.1's clock plan and scripts before they landed: switching the balance rounds off needs a tree-stage trial showing skew within 0.300 ns in both modes and no run above two; the tree builder's own delay-buffer chains must go too; the edits after the tree (gate moves, conditional drive buffers, far-sink buffers) each add a level to some branches only; ``clk_reg`` sits about 1 ns ahead of ``clk_core`` in shift; the root buffer setting also set every gate subtree's root to ``buf_16``; the ``clk_core`` root landed on the vertex buffer; SRAM clock timing and the insertion budget were not stated.
+     - serious
+     - The tree builder is no longer called: the own trunk and the two-level branches give every sink the same depth with no conditional level, the edits after the tree are gone, ``clk_reg``'s root and centre are delay cells, and the ``clk_core`` root steps off the SRAM's halo. SRAM clock pins keep their own gate copy and stay early.
+     - open: the tree-stage trial reads a spread of about 0.57 ns, not within 0.300 ns, so the balance rounds were switched off on the run's evidence of no single-load runs rather than of skew
+     - ``runs/clock_tree.rst``, ``make clock-check``.
+
