@@ -149,6 +149,13 @@ proc build_branch {net points x y name} {
     set drive_master [[ord::get_db] findMaster $clock_drive_buffer]
     set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
     set groups [split_sinks $points 8 [expr {round($clock_leaf_diameter * [$block getDbUnitsPerMicron])}]]
+
+    # Split by count alone where the diameter gives more than one drive buffer's eight leaves
+    # A gate copy with two drive buffers on its weak output was the latest branch of the tree.
+    if {[llength $groups] > 8 && [llength $points] <= 64} {
+        set groups [split_sinks $points 8 inf]
+    }
+
     set drives 0
     set leaves 0
     for {set first 0} {$first < [llength $groups]} {incr first 8} {
@@ -162,10 +169,15 @@ proc build_branch {net points x y name} {
         incr drives
         foreach group [lrange $groups $first [expr {$first + 7}]] {
             # Hang a lone sink on the drive net, which keeps single-load buffers to two in a row
+            # A register alone in its branch then misses a leaf's delay, so its drive buffer becomes a
+            # delay cell of about that delay.
             if {[llength $group] == 1} {
                 set iterm [lindex $group 0 2]
                 $iterm disconnect
                 $iterm connect $drive_net
+                if {[llength $groups] == 1} {
+                    $drive swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+                }
                 continue
             }
             lassign [group_centre $group] leaf_x leaf_y
@@ -211,7 +223,7 @@ proc register_sinks {net} {
 # The stand-in is a buffer in the gate's place, so that ungated registers sit at a gated register's
 # depth. SRAM clock pins keep their own gate copy with no branch, so that they stay early.
 proc build_gate_branches {root_nets} {
-    global clock_gate_standin gate_max_sinks gate_max_span gate_min_sinks
+    global clock_gate_standin gate_max_sinks gate_max_span
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set gates {}

@@ -152,7 +152,7 @@ source [file join $stage_dir clock_trim.tcl]
 set ::clock_tree_built 1
 read_constraints
 set trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set drive_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set drive_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 foreach pattern {clk_core_trunk_? clk_core_trunk_?_? clk_core_trunk_?_?_? clk_core_trunk_?_?_?_?} {
     trim_branches clk_core $pattern $trunk_sizes $clock_trim_tolerance $clock_trim_rounds

@@ -18,9 +18,9 @@ puts "Nets to reroute: [llength $names]"
 
 # Reserve the same share of each layer as the global route stage
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Route the listed nets globally
 # The global router takes every net that keeps its wires as an obstruction and routes only the nets

@@ -10,11 +10,13 @@ free_test_controls
 
 # Reserve part of each layer for the detailed router
 # Metal2 carries the cell pins, and a light load there keeps detailed routing fast on this kit. Metal3
-# keeps 60% of its tracks, because at 50% the mouth of the event-list channel overflowed by one track.
+# keeps 70% of its tracks and Metal5 90%: at 50% on Metal3 the mouth of the event-list channel
+# overflowed by one track, and at 60% and 85% the column gap beside the table banks overflowed by one
+# track in 17 cells (run of commit e2143d5).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Route and stop on any overflow
 # POST_ALLOW_CONGESTION=1 lets a congested layout go on to detailed routing for diagnosis only,
