@@ -80,7 +80,37 @@ threads. The scratch scripts and databases are not kept.
      - 0.596, 0.574
      - 26.6
      - 2
-     - the committed tree, before the drive and leaf sizes were capped at 8
+     - before the drive and leaf sizes were capped at 8
+   * - the same with drive and leaf sizes capped at 8 (commit e2143d5), placed with eight threads
+     - 2.193 to 2.741
+     - 0.548
+     - -
+     - 2
+     - 7,270 registers between 2.45 and 2.60 ns; its run stopped at global route
+   * - lone sinks folded into the nearest leaf with room, stand-ins grouped over 400 um
+     - 2.255 to 3.041
+     - 0.786
+     - -
+     - 2
+     - long leaf wires made their registers late
+   * - at most eight leaves a branch, split by count where the diameter gives more
+     - 2.183 to 2.672
+     - 0.489
+     - -
+     - 2
+     - the latest branch loses its second drive buffer
+   * - the same, and a delay cell as the drive of a register alone in its branch (commit d7b4415)
+     - 2.291 to 2.672
+     - 0.381
+     - -
+     - 2
+     - the tree of the run in ``runs/signoff.rst``; ``clk_reg`` 2.067 to 2.669 ns
+   * - the same with ``sg13g2_dlygate4sd1_1`` as the gate stand-in, not run further
+     - 2.337 to 2.672
+     - 0.335
+     - -
+     - 2
+     - ``clk_reg`` 2.146 to 2.554 ns
 
 The tree builder's trunk put some gates one level below others, so their
 registers were 0.3 to 0.4 ns early, and with ``-distance_between_buffers``
@@ -92,12 +122,34 @@ quadrant's gates were about 0.4 ns late before the trim), and from gate
 copies whose 40 to 47 registers need two drive buffers on one
 ``sg13g2_slgcp_1`` output.
 
+The last rows are on the placed database of the run of commit e2143d5, which
+the run of commit d7b4415 shares. In the run of commit e2143d5, 7,270 of the
+7,718 registers lay between 2.45 and 2.60 ns, and the spread came from two
+kinds of branch: gate copies of the cutter's record slots with 40 to 47
+registers, whose leaves needed two drive buffers on one gate output (the
+latest, 2.74 ns), and a few ungated registers alone in their branches
+(``u_control_registers.counted_*`` and the reset synchronizer, 2.19 ns),
+which hang on the drive buffer without a leaf, so that single-load buffers
+stay at two in a row. Splitting such a branch by count into at most eight
+leaves and giving the lone register a delay cell as its drive cut the spread
+from 0.548 to 0.381 ns. Folding lone registers into a neighbouring leaf made
+that leaf's wire long and its registers late.
+
 The trim steps one size at a time and, in its first form, timed the tree
 with the resized cells' nets left without parasitics, so that it read about
 0.65 ns early and resized the wrong way. It now estimates the wires again at
 the start of each round. Upsizing a drive buffer to ``buf_16`` slowed the
 branch it meant to speed, since its input loads the gate's weak output, so
 drive and leaf buffers stop at size 8.
+
+In the run's tree ``clk_reg`` spans 2.067 to 2.669 ns. Four of its 72
+registers (the ``reg_reset`` and ``ack_sync`` synchronizers) sit behind a
+gate stand-in, whose ``sg13g2_buf_1`` is about 0.3 ns faster than the
+``sg13g2_slgcp_1`` it stands in for, and the trim toward ``clk_core``'s median
+slowed the port gate's branches to its weakest drive and left the stand-in's
+branch at its weakest sizes. A delay cell as the stand-in brings the spread to
+0.41 ns for ``clk_reg`` and 0.335 ns for ``clk_core`` at the tree stage (last
+row), which was found after the run had passed its tree stage.
 
 What this leaves
 ----------------
