@@ -52,7 +52,7 @@ early: $(PNR_BUILD)/6_scan_stitch.odb
 # clock-tree insertion delay, skew and slew of the final database in each mode
 CLOCK_CHECK_RUN = CLOCK_CHECK_ODB=$(1) CLOCK_CHECK_MODE=$(2) CLOCK_CHECK_REPORT=build/clock/$(3).csv $(4) \
 	openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree_check.tcl > build/clock/$(3).log 2>&1; \
-	status=$$?; grep clock_tree_check: build/clock/$(3).log; exit $$status
+	status=$$?; grep -E '^(clock_tree_check:|Error)' build/clock/$(3).log; exit $$status
 
 # The final database is an order-only prerequisite: make signoff calls this check after sign-off, and
 # it must judge the database that sign-off judged rather than rebuild one whose scripts are newer.
@@ -64,10 +64,13 @@ clock-check: | $(POST_BUILD)/final_eco.odb
 	exit $$status
 
 # the clock check must fail on the placed database, which has no tree
+# It must fail on its bars after measuring every clock, not because it could not run.
 clock-check-test: $(PNR_BUILD)/6_scan_stitch.odb
 	@mkdir -p build/clock
 	@if ( $(call CLOCK_CHECK_RUN,$<,func,placed_func,) ); then \
 		echo "clock_tree_check passed a database without a tree"; exit 1; \
+	elif ! grep -q '^clock_tree_check: FAIL ([0-9]*)$$' build/clock/placed_func.log; then \
+		echo "clock_tree_check did not run to its verdict on the placed database"; exit 1; \
 	else echo "clock_tree_check fails on the placed database, as it must"; fi
 
 # the whole flow to GDS and views, then every sign-off check and the project's own checks
