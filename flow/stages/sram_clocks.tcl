@@ -49,3 +49,48 @@ proc buffer_slow_sram_clocks {buffer_master limit} {
     puts "SRAM clock pins buffered for slew: $buffers"
     return $buffers
 }
+
+# Upsize the clock buffers that reach a register clock pin with too much slew
+# The tree stage's trim steps leaf and drive buffers down to size 1 or 2 where their registers are
+# early, and on the run of commit d7b4415 a size-2 leaf gave 0.240 ns of clock-pin slew at slow at
+# its tree stage. Each round steps every such driver one size up; returns the count.
+proc upsize_slow_clock_drivers {limit rounds} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set drivers [dict create]
+        foreach clock {clk_core clk_reg} {
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set slew [get_property $pin slew_max]
+                if {![string is double -strict $slew]} {
+                    utl::error FLW 117 "No slew at [get_full_name $pin]."
+                }
+                if {$slew <= $limit} {
+                    continue
+                }
+                foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        dict set drivers [[$iterm getInst] getName] $slew
+                    }
+                }
+            }
+        }
+        set resized 0
+        dict for {name slew} $drivers {
+            set inst [[ord::get_db_block] findInst $name]
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                puts [format "Clock driver %s: slew %.3f ns, not resized" $name $slew]
+                continue
+            }
+            replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+            incr resized
+        }
+        puts "Clock drivers upsized for slew, round $round: $resized"
+        incr total $resized
+        if {$resized == 0} {
+            break
+        }
+    }
+    return $total
+}
