@@ -289,7 +289,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The tree was balanced by chains of single-load ``sg13g2_buf_2`` cells added after it was built (2,465 ``clkbal_*`` cells, up to 26 in a row, and the routed ``clkeco_*``, ``clklast_*`` and ``clkclose_*`` rounds), which set about 2 ns of the 4 ns insertion delay and 8.9 mW.
      - serious
      - The tree is balanced by its structure: an own trunk in levels of four that puts every gate copy at the same depth, a drive buffer and leaves below every gate copy or stand-in, and a trim of trunk, drive and leaf sizes. The balance rounds are off (``clock_balance`` 0). The project's clock check fails a run of more than two single-load buffers.
-     - open: the tree stage reads at most two single-load buffers in a row; the routed result is in ``runs/signoff.rst``
+     - open: no run above two single-load buffers at the tree stage or on the routed database (run of commit d7b4415), but without a balance step the routed ``clk_core`` skew is 1.866 ns against 0.300 ns (``runs/signoff.rst``)
      - ``scripts/clock_tree_check.tcl``, which fails release 1.0's final database on its runs; ``runs/clock_tree.rst``.
    * - 44
      - The tree builder drove its leaves with the strongest cell, 2,234 ``sg13g2_buf_16`` driving four to eight sinks each, whose inputs alone (about 36 pF) outweighed every register clock pin together and drew 41.3 mW.
@@ -301,6 +301,6 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Review of release 1.1's clock plan and scripts before they landed: switching the balance rounds off needs a tree-stage trial showing skew within 0.300 ns in both modes and no run above two; the tree builder's own delay-buffer chains must go too; the edits after the tree (gate moves, conditional drive buffers, far-sink buffers) each add a level to some branches only; ``clk_reg`` sits about 1 ns ahead of ``clk_core`` in shift; the root buffer setting also set every gate subtree's root to ``buf_16``; the ``clk_core`` root landed on the vertex buffer; SRAM clock timing and the insertion budget were not stated.
      - serious
      - The tree builder is no longer called: the own trunk and the two-level branches give every sink the same depth with no conditional level, the edits after the tree are gone, ``clk_reg``'s root and centre are delay cells, and the ``clk_core`` root steps off the SRAM's halo. SRAM clock pins keep their own gate copy and stay early.
-     - open: the tree-stage trial reads a spread of about 0.57 ns, not within 0.300 ns, so the balance rounds were switched off on the run's evidence of no single-load runs rather than of skew
+     - open: the tree-stage trials read a spread of 0.38 to 0.57 ns, not within 0.300 ns, so the balance rounds were switched off on the evidence of no single-load runs rather than of skew; routed, the spread is 1.866 ns, set by clock nets detoured round the SRAM rows (``runs/signoff.rst``)
      - ``runs/clock_tree.rst``, ``make clock-check``.
 

@@ -463,3 +463,53 @@ diagnosis and the fix.
      - 0 router
      - 1.038
      - closing_pass.rst, signoff.rst
+   * - release 1.0 rebuilt from an empty build folder (``make post-eco``, eight threads)
+     - 10fe977
+     - final database (commit bd7fd65); sign-off's power check alone
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - clock_power.rst (clock network 58.56 of 105.09 mW)
+   * - release 1.1 tree-stage trials
+     - 10fe977, 2620013
+     - tree stage only, eleven trees
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock_tree.rst
+   * - release 1.1, first run (flow at e2143d5)
+     - 2620013
+     - global route, stopped on 17 gcells over by one track
+     - -
+     - -
+     - -
+     - 17
+     - -
+     - -
+     - signoff.rst
+   * - the same, flow at d7b4415
+     - 2620013
+     - global route, repaired
+     - -0.076
+     - -0.48
+     - -0.113 (fast -0.281)
+     - 0
+     - -
+     - 0.924
+     - signoff.rst
+   * - the same
+     - 2620013
+     - final database before the routed ECO, flow's extraction
+     - -0.438
+     - -9.44
+     - +0.005 (fast -0.230)
+     - 0
+     - 0 router
+     - 0.924
+     - signoff.rst (clock check: 1.693 to 3.560 ns, skew 1.866 ns)

@@ -41,6 +41,67 @@ since the testbench is locked at release 1.0.
 
 ## Status
 
+Release 1.0 is signed off, and release 1.1 is in work. The RTL and flow at
+the head of the repository are release 1.1's and are not signed off, while
+the views under [views/](views/) and the layout pictures are still release
+1.0's. Release 1.1's first layout run was still in progress at landing, and
+no sign-off of release 1.1 has been run.
+
+### Release 1.1, in work
+
+Release 1.1 rebuilds the clock network for power and insertion delay. What
+landed:
+
+- A record of release 1.0's clock network ([runs/clock_power.rst](runs/clock_power.rst)),
+  from a rebuild of commit bd7fd65 and sign-off's power check on it (58.56 of
+  105.09 mW in 7,129 clock cells: 26.2 mW in leaf buffers, 19.0 mW in root
+  and trunk buffers, 10.9 mW in balance chains), with
+  `scripts/clock_census.tcl` and `scripts/clock_power.py`.
+- One clock gate per register (commit 2620013): every register FIFO's entry
+  and head gates take the ungated clock and the AND of the unit's enable and
+  their own. Sign-off's `equiv` proves the new netlist equal to release 1.0's
+  in every register's next state and clock, and the locked bench passes
+  (16 of 16), as do `make xprop` and `make scan-check`.
+- A new tree stage (`flow/stages/cts.tcl`, [runs/clock_tree.rst](runs/clock_tree.rst)):
+  a root buffer beside each clock port, an own trunk in levels of four that
+  puts every gate copy at the same depth, a drive buffer and `sg13g2_buf_4`
+  leaves of at most eight registers below each gate copy or gate stand-in, a
+  trim by drive strength, and no balance chains. The tree builder is no
+  longer called, and the routed ECO's balance rounds are off.
+- The project's clock check with release 1.1's bars (`clk_core` insertion at
+  most 2.0 ns in `func`, and no more than two single-load buffers in a row).
+  It fails release 1.0's final database on both (4.109 ns, a run of 23).
+- Review rows 41 to 45 and the plan's clock section.
+- Make's thread counts default to 8, the count of every recorded run.
+
+At the tree stage of the run of commit d7b4415 (calibrated placement
+estimates, slow), `clk_core` reaches its registers at 2.291 to 2.673 ns
+(release 1.0: 3.675 to 3.888 ns on the same estimates), with at most two
+single-load buffers in a row. The project's clock check fails there on
+insertion (2.673 ns against 2.0 ns), on skew (0.382 ns for `clk_core`,
+0.626 ns for `clk_reg`, against 0.300 ns) and on clock-pin slew (0.240 ns
+against 0.150 ns, which the closing pass now repairs by upsizing). The tree
+stage's default-activity estimate of clock power fell from 67.2 mW (release
+1.0) to about 27 mW; sign-off's `clock_power_mw` has not been read on a
+release 1.1 layout. The run's stages after the tree are in
+[runs/signoff.rst](runs/signoff.rst).
+
+That run (worktree of commit e2143d5 with an empty `build/`, moved to
+commits d7b4415 and ccdce93 before the stages each changes, `make -j2
+signoff`) routed with no overflow, no router marker and no antenna
+violation. On its final database before the routed ECO the project's clock
+check reads `clk_core` at 1.693 to 3.560 ns (mean 2.271 ns; release 1.0 read
+2.902 to 4.151 ns at the same point), skew 1.866 ns and clock-pin slew
+0.759 ns, with no run of single-load buffers above two. The late half of the
+registers sit below clock nets that the router took round the SRAM rows,
+which the detour pass at global route leaves alone since they are clock
+nets, and the flow no longer has a routed balance step. Setup there is
+-0.438 ns and hold +0.005 ns (-0.230 ns at fast), before the routed ECO. The
+run was in the routed ECO when these records landed and did not reach
+sign-off.
+
+### Release 1.0
+
 Both revisions are signed off: `signoff run ... --release` gives `SIGNOFF
 PASS` for revision A and for revision B at commit 3dcef7f, which adds the
 testbench's twelfth run (`test=write_queue`) to the layout records of commits
@@ -141,9 +202,31 @@ Open:
   pair of edges with zero width at both ends of a band. The specification
   gives no result for it, and the malformed run holds the block to the
   sweep's drop rule (`TRAPEZOID_COUNT`).
-- Clock insertion delay is about 4 ns at slow (3.834 to 4.109 ns), not the
-  1.5 ns aimed at, set by the branches behind two clock gates in series. It
-  meets every bar; the integration notes give it to the chip's tree.
+- Release 1.0's clock insertion delay is about 4 ns at slow (3.834 to
+  4.109 ns), set by the balance chains and the branches behind two clock
+  gates in series; the integration notes give it to the chip's tree.
+  Release 1.1 addresses it, and its own open items follow.
+- Release 1.1: no layout run has reached sign-off. `make signoff` from a
+  clean checkout, `--release` on both revisions, revision B's rebuild by its
+  ECO on the new revision A, the new views with the clock pins' capacitance
+  and insertion delay per corner in the integration notes, and new layout
+  pictures are all still to come.
+- Release 1.1: the project's clock check fails, and stands in
+  `signoff/pending`. At the tree stage it reads `clk_core` insertion delay
+  2.673 ns against 2.0 ns, skew 0.382 ns for `clk_core` and 0.626 ns for
+  `clk_reg`, and clock-pin slew 0.240 ns (which the closing pass now
+  repairs); on the routed database before the ECO, 3.560 ns, skew 1.866 ns
+  and slew 0.759 ns, from clock nets that the router takes round the SRAM
+  rows. The detour pass at global route leaves clock nets alone, and the
+  flow no longer has a routed balance step. Three trees were tried for insertion delay
+  and skew (the tree builder's trunk, its trunk with shorter buffer spacing,
+  and the own trunk with the trim; [runs/clock_tree.rst](runs/clock_tree.rst)).
+  The root's millimetre of wire to the centre and the centre's four long
+  branches take about 0.8 ns, and the single-strength `sg13g2_slgcp_1` gate
+  about 0.4 ns. `clk_reg`'s spread comes from its gate stand-in's
+  `sg13g2_buf_1`, about 0.3 ns faster than the gate it stands in for; a delay
+  cell as the stand-in read 0.335 ns (`clk_core`) and 0.41 ns (`clk_reg`) at
+  the tree stage and is not yet in the flow.
 
 Known weaknesses, listed and not yet mended:
 
@@ -181,6 +264,14 @@ Known weaknesses, listed and not yet mended:
   what catches them.
 - The routed repair stage's line "Cells changed or added" counts the 13
   SRAMs too, since it never locks them; its records give the real counts.
+- The tree stage's trim steps each trunk, drive and leaf buffer one size at
+  a time toward the median, greedily and without regard to the buffer above:
+  it can step a leaf down to `sg13g2_buf_2` where eight registers then see
+  too much slew, which the closing pass repairs afterwards.
+- The global route stage's setup repair stopped improving on one scan path
+  (`u_vertex_loader.check_reserved` `SCD`, -0.337 ns) for about 500
+  iterations on the run of commit d7b4415, which made the stage take 83
+  minutes.
 - Three mutants survive the bench at release 1.0: the reset of
   `u_control_registers.counted_malformed` removed, the reset of
   `u_active_edge_updater.busy` removed, and `u_shot_output.bank_write[1]`
@@ -189,9 +280,12 @@ Known weaknesses, listed and not yet mended:
 
 ## Targets and results
 
-Revision A and B columns are the sign-off figures of the run of commit
-fa3c64c (release runs at 979bafa, b91890b and 3dcef7f); the placed figure is the same
-run's stage after the tree and its repair.
+These are release 1.0's figures. Revision A and B columns are the sign-off
+figures of the run of commit fa3c64c (release runs at 979bafa, b91890b and
+3dcef7f); the placed figure is the same run's stage after the tree and its
+repair. The last three rows are release 1.1's targets, read on release 1.0's
+rebuilt final database (commit bd7fd65, [runs/clock_power.rst](runs/clock_power.rst)).
+Release 1.1 has no sign-off figures yet.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -213,6 +307,9 @@ run's stage after the tree and its repair.
 | Power, workload at typical | - | 105.1 mW | 105.1 mW |
 | Global-route overflow, router markers | 0 | 0, 0 | 0, 0 |
 | DRC, LVS | clean, no waiver | PASS (density not checked), LVS PASS | PASS (density not checked), LVS PASS |
+| Clock network power, workload at typical | <= 29 mW | 58.56 mW | not measured |
+| `clk_core` insertion delay, project's check at slow | <= 2.0 ns | 4.109 ns | not run |
+| Single-load buffers in a row, project's check | <= 2 | 23 (`clk_reg`: 27) | not run |
 
 ## Tools
 
