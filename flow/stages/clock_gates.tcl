@@ -140,6 +140,28 @@ proc clone_clock_gates {max_sinks max_span_um min_sinks} {
     return $clones
 }
 
+# Add a clock buffer at a point, fed from a net; returns the net that it drives
+proc add_clock_buffer {master name input_net x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block "${name}_net"]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output_net
+}
+
+# Move the sinks of a list of {x y iterm} points onto a net
+proc move_sinks {points net} {
+    foreach point $points {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # Build a two-level branch below a clock net
 # Drive buffers beside the source each feed up to eight leaf buffers, and each leaf buffer takes up
 # to eight sinks at the centre of its group, so every branch has the same depth.
@@ -159,40 +181,22 @@ proc build_branch {net points x y name} {
     set drives 0
     set leaves 0
     for {set first 0} {$first < [llength $groups]} {incr first 8} {
-        set drive [odb::dbInst_create $block $drive_master "${name}_drive_$drives"]
-        set drive_net [odb::dbNet_create $block "${name}_drive_${drives}_net"]
-        $drive_net setSigType CLOCK
-        [$drive findITerm A] connect $net
-        [$drive findITerm X] connect $drive_net
-        $drive setLocation [expr {round($x)}] [expr {round($y)}]
-        $drive setPlacementStatus PLACED
+        set drive_net [add_clock_buffer $drive_master "${name}_drive_$drives" $net $x $y]
+        set drive [$block findInst "${name}_drive_$drives"]
         incr drives
         foreach group [lrange $groups $first [expr {$first + 7}]] {
             # Hang a lone sink on the drive net, which keeps single-load buffers to two in a row
             # A register alone in its branch then misses a leaf's delay, so its drive buffer becomes a
             # delay cell of about that delay.
             if {[llength $group] == 1} {
-                set iterm [lindex $group 0 2]
-                $iterm disconnect
-                $iterm connect $drive_net
+                move_sinks $group $drive_net
                 if {[llength $groups] == 1} {
                     $drive swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
                 }
                 continue
             }
             lassign [group_centre $group] leaf_x leaf_y
-            set leaf [odb::dbInst_create $block $leaf_master "${name}_leaf_$leaves"]
-            set leaf_net [odb::dbNet_create $block "${name}_leaf_${leaves}_net"]
-            $leaf_net setSigType CLOCK
-            [$leaf findITerm A] connect $drive_net
-            [$leaf findITerm X] connect $leaf_net
-            foreach point $group {
-                set iterm [lindex $point 2]
-                $iterm disconnect
-                $iterm connect $leaf_net
-            }
-            $leaf setLocation [expr {round($leaf_x)}] [expr {round($leaf_y)}]
-            $leaf setPlacementStatus PLACED
+            move_sinks $group [add_clock_buffer $leaf_master "${name}_leaf_$leaves" $drive_net $leaf_x $leaf_y]
             incr leaves
         }
     }
@@ -262,18 +266,8 @@ proc build_gate_branches {root_nets} {
         foreach group [split_sinks $points $gate_max_sinks $max_span] {
             lassign [group_centre $group] x y
             set name "${root_net}_standin_$standins"
-            set standin [odb::dbInst_create $block $standin_master $name]
-            set standin_net [odb::dbNet_create $block "${name}_net"]
-            $standin_net setSigType CLOCK
-            [$standin findITerm A] connect $net
-            [$standin findITerm X] connect $standin_net
-            $standin setLocation [expr {round($x)}] [expr {round($y)}]
-            $standin setPlacementStatus PLACED
-            foreach point $group {
-                set iterm [lindex $point 2]
-                $iterm disconnect
-                $iterm connect $standin_net
-            }
+            set standin_net [add_clock_buffer $standin_master $name $net $x $y]
+            move_sinks $group $standin_net
             lassign [build_branch $standin_net $group $x $y $name] added_drives added_leaves
             incr standins
             incr branches
@@ -311,11 +305,7 @@ proc split_two {points} {
 proc build_trunk_level {net points levels masters name} {
     set block [ord::get_db_block]
     if {$levels == 0} {
-        foreach point $points {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $net
-        }
+        move_sinks $points $net
         return 0
     }
     set master [[ord::get_db] findMaster [lindex $masters 0]]
@@ -323,13 +313,7 @@ proc build_trunk_level {net points levels masters name} {
     set index 0
     foreach part [split_four $points] {
         lassign [group_centre $part] x y
-        set buffer [odb::dbInst_create $block $master "${name}_$index"]
-        set buffered [odb::dbNet_create $block "${name}_${index}_net"]
-        $buffered setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffered
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-        $buffer setPlacementStatus PLACED
+        set buffered [add_clock_buffer $master "${name}_$index" $net $x $y]
         incr added
         incr added [build_trunk_level $buffered $part [expr {$levels - 1}] [lrange $masters 1 end] "${name}_$index"]
         incr index
@@ -359,13 +343,7 @@ proc build_trunk {root_net center_master level_masters group_sinks name} {
         incr levels
     }
     lassign [group_centre $points] x y
-    set center [odb::dbInst_create $block [[ord::get_db] findMaster $center_master] "${name}_center"]
-    set center_net [odb::dbNet_create $block "${name}_center_net"]
-    $center_net setSigType CLOCK
-    [$center findITerm A] connect $net
-    [$center findITerm X] connect $center_net
-    $center setLocation [expr {round($x)}] [expr {round($y)}]
-    $center setPlacementStatus PLACED
+    set center_net [add_clock_buffer [[ord::get_db] findMaster $center_master] "${name}_center" $net $x $y]
     set masters [lrange $level_masters end-[expr {$levels - 1}] end]
     set added [build_trunk_level $center_net $points $levels $masters $name]
     puts "Clock trunk $name: [llength $points] sinks, $levels levels of four below the centre, [expr {$added + 1}] buffers"
