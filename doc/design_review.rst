@@ -277,7 +277,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The ``clk_core`` port drove 317 fF at 0.508 ns of slew to the tree builder's root buffer about a millimetre inside the block, so the chip's tree saw that load on the block's pin (release 1.0, ``make signoff`` of commit bd7fd65).
      - serious
      - A root buffer beside each clock port (``clk_core``'s 77 um from its pin, clear of the vertex buffer's halo; ``clk_reg``'s south of the north strip), placed and fixed before the tree.
-     - fixed at the tree stage: the port sees one ``sg13g2_buf_16`` input and 38 fF (tree stage trials)
+     - fixed: the ``clk_core`` pin's capacitance in the views of the run of commit d7b4415 is 0.0274 pF at slow, against 0.3169 pF
      - ``flow/stages/cts.tcl``; the stage stops when a root lies more than 150 um from its pin; the views' clock pin capacitance.
    * - 42
      - Registers behind two clock gates in series: 38 of the 48 gates (every register FIFO's entry and head gates) took their unit's gated clock, so ``lane[0].u_cutter_lane.figures`` and the other FIFOs sat a gate and a tree level deeper than their units' other registers, and the tree balanced every other branch up to them.
@@ -295,7 +295,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The tree builder drove its leaves with the strongest cell, 2,234 ``sg13g2_buf_16`` driving four to eight sinks each, whose inputs alone (about 36 pF) outweighed every register clock pin together and drew 41.3 mW.
      - serious
      - Leaves are ``sg13g2_buf_4`` for eight sinks within 100 um, trimmed between sizes 2 and 8; drive buffers beside each gate are ``sg13g2_buf_8``.
-     - open until sign-off's ``clock_power_mw`` is read on the routed run (about 27 mW on the tree stage's default-activity estimate, against 67 mW for release 1.0 on the same estimate)
+     - fixed: sign-off's ``clock_power_mw`` is 20.741 mW against the 29 mW goal, and the block's power 67.31 mW against 105.09 mW (run of commit d7b4415)
      - sign-off's ``power`` figure ``clock_power_mw`` and the goal of 29 mW; ``runs/clock_power.rst``.
    * - 45
      - Review of release 1.1's clock plan and scripts before they landed: switching the balance rounds off needs a tree-stage trial showing skew within 0.300 ns in both modes and no run above two; the tree builder's own delay-buffer chains must go too; the edits after the tree (gate moves, conditional drive buffers, far-sink buffers) each add a level to some branches only; ``clk_reg`` sits about 1 ns ahead of ``clk_core`` in shift; the root buffer setting also set every gate subtree's root to ``buf_16``; the ``clk_core`` root landed on the vertex buffer; SRAM clock timing and the insertion budget were not stated.

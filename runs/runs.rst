@@ -513,3 +513,13 @@ diagnosis and the fix.
      - 0 router
      - 0.924
      - signoff.rst (clock check: 1.693 to 3.560 ns, skew 1.866 ns)
+   * - the same, flow at ccdce93
+     - 2620013
+     - revision A's final database after the routed ECO and the closing pass, flow's extraction
+     - -0.288
+     - -0.29
+     - +0.186 (fast +0.018)
+     - 0
+     - 0 router
+     - -
+     - signoff.rst (clock check: 1.694 to 3.290 ns, skew 1.596 ns)

@@ -95,10 +95,25 @@ check reads `clk_core` at 1.693 to 3.560 ns (mean 2.271 ns; release 1.0 read
 0.759 ns, with no run of single-load buffers above two. The late half of the
 registers sit below clock nets that the router took round the SRAM rows,
 which the detour pass at global route leaves alone since they are clock
-nets, and the flow no longer has a routed balance step. Setup there is
--0.438 ns and hold +0.005 ns (-0.230 ns at fast), before the routed ECO. The
-run was in the routed ECO when these records landed and did not reach
-sign-off.
+nets, and the flow no longer has a routed balance step. The routed ECO and
+the closing pass (which now upsizes 40 clock buffers for slew) brought
+revision A's final database to `clk_core` 1.694 to 3.290 ns (mean 2.262 ns),
+skew 1.596 ns, clock-pin slew 0.253 ns and `clk_reg` skew 0.547 ns, with
+setup -0.288 ns at one endpoint and hold +0.018 ns at fast on the flow's
+extraction.
+
+Revision A's sign-off in that run: `SIGNOFF FAIL fracture_engine (not signed
+off): 26 passed; failed: slack, clocks, electrical, rebuilt, record; not
+applicable: lock, frozen, levels`. Its `clock_power_mw` is 20.741 mW against
+the goal of 29 mW (release 1.0: 58.558 mW), and the block draws 67.31 mW
+(105.09 mW). The `clk_core` port now loads the chip's tree with 27 fF in the
+run's views (317 fF before). It misses setup by 0.288 ns at one endpoint,
+port-register skew (0.655 ns against 0.5 ns), clock-pin slew at typical
+(201 ps against 150 ps at two pins) and one capacitance limit, and its views
+and record are not committed, since the release is not signed off. Revision
+B was built on it (`check_revb` PASS, 9 of 53,197 cells moved), and its
+sign-off did not finish before landing. Everything else passed, DRC and LVS
+included ([runs/signoff.rst](runs/signoff.rst)).
 
 ### Release 1.0
 
@@ -215,8 +230,8 @@ Open:
   `signoff/pending`. At the tree stage it reads `clk_core` insertion delay
   2.673 ns against 2.0 ns, skew 0.382 ns for `clk_core` and 0.626 ns for
   `clk_reg`, and clock-pin slew 0.240 ns (which the closing pass now
-  repairs); on the routed database before the ECO, 3.560 ns, skew 1.866 ns
-  and slew 0.759 ns, from clock nets that the router takes round the SRAM
+  repairs); on revision A's final database, 3.290 ns, skew 1.596 ns and
+  slew 0.253 ns, from clock nets that the router takes round the SRAM
   rows. The detour pass at global route leaves clock nets alone, and the
   flow no longer has a routed balance step. Three trees were tried for insertion delay
   and skew (the tree builder's trunk, its trunk with shorter buffer spacing,
