@@ -26,7 +26,7 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 | Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
 |---|---|---|---|
 | 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
-| 1.1 | in work | not run | The clock network rebuilt for power and insertion delay (one gate per register, a root buffer at each clock port, sized leaves, no balance chains) |
+| 1.1 | in work | not run; the first run's `make signoff` (commit d7b4415, flow at ccdce93) gave `SIGNOFF FAIL fracture_engine (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt, record` | The clock network rebuilt for power and insertion delay (one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains): clock power 20.7 mW from 58.6 mW |
 
 A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
 empty `build/` (`make -j2 signoff POST_THREADS=8 PNR_THREADS=8
@@ -44,8 +44,11 @@ since the testbench is locked at release 1.0.
 Release 1.0 is signed off, and release 1.1 is in work. The RTL and flow at
 the head of the repository are release 1.1's and are not signed off, while
 the views under [views/](views/) and the layout pictures are still release
-1.0's. Release 1.1's first layout run was still in progress at landing, and
-no sign-off of release 1.1 has been run.
+1.0's. Release 1.1's first layout run reached revision A's sign-off, which
+fails; revision B's sign-off had not finished at landing, and no release run
+of release 1.1 has been made. The run's flow is that of commit ccdce93; the
+head's tree stage differs only by commit 5f5fa9e, which wrote a
+byte-identical tree-stage database on the same placed database.
 
 ### Release 1.1, in work
 
@@ -82,8 +85,7 @@ insertion (2.673 ns against 2.0 ns), on skew (0.382 ns for `clk_core`,
 0.626 ns for `clk_reg`, against 0.300 ns) and on clock-pin slew (0.240 ns
 against 0.150 ns, which the closing pass now repairs by upsizing). The tree
 stage's default-activity estimate of clock power fell from 67.2 mW (release
-1.0) to about 27 mW; sign-off's `clock_power_mw` has not been read on a
-release 1.1 layout. The run's stages after the tree are in
+1.0) to about 27 mW. The run's stages after the tree are in
 [runs/signoff.rst](runs/signoff.rst).
 
 That run (worktree of commit e2143d5 with an empty `build/`, moved to
