@@ -270,7 +270,12 @@ Known weaknesses, listed and not yet mended:
   the tree stage's far-sink buffers and `remove_rebuffer_chains`. The routed
   ECO stages repeat the lock, legalize and reroute block (`eco_fix.tcl`,
   `eco_size.tcl`) and the antenna loop (`eco_route.tcl`,
-  `detail_route.tcl`) (the `duplicates` tool's report).
+  `detail_route.tcl`) (the `duplicates` tool's report). Release 1.1 adds
+  three: the trim's walk over register clock arrivals repeats the balance
+  pass's (`clock_trim.tcl`, `clock_balance.tcl`), and the clock census
+  repeats the clock check's loading of views and extraction
+  (`scripts/clock_census.tcl`, `scripts/clock_tree_check.tcl`,
+  `post_load.tcl`).
 - Setup repair on the routed database sizes cells only. With the global
   router's callbacks live, pin swaps, buffer removal and sizing each stopped
   OpenROAD with signal 11 until an incremental route was opened, and setup
