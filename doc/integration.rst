@@ -156,6 +156,52 @@ latencies in their arcs, so the chip's tree should take the block's clock
 ports early by about that much when it balances the block against its
 neighbours.
 
+Release 1.1, which is not yet signed off, rebuilds the clock tree. Each
+clock port drives one root buffer beside its pin, so the chip's tree sees a
+single input. The views written by its first run (revision A of commit
+d7b4415, not committed) give these figures, and the final ones will come
+with the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Port
+     - Corner
+     - Pin capacitance (pF)
+     - Clock tree path, min to max (ns)
+     - Release 1.0 pin capacitance (pF)
+   * - ``clk_core``
+     - slow
+     - 0.0274
+     - 1.176 to 3.062
+     - 0.3169
+   * - ``clk_core``
+     - typical
+     - 0.0273
+     - 0.778 to 2.197
+     - 0.2864
+   * - ``clk_core``
+     - fast
+     - 0.0274
+     - 0.548 to 1.660
+     - 0.2561
+   * - ``clk_reg``
+     - slow
+     - 0.0189
+     - 1.822 to 2.343
+     - -
+   * - ``clk_reg``
+     - typical
+     - 0.0171
+     - 1.127 to 1.456
+     - -
+   * - ``clk_reg``
+     - fast
+     - 0.0153
+     - 0.747 to 0.954
+     - -
+
 The upstream must hold ``vertex_valid`` and ``vertex_data`` until the
 transfer, as the interface description states. The SDC view of each mode
 holds exactly these constraints.
