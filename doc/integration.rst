@@ -190,17 +190,17 @@ with the release:
      - slow
      - 0.0189
      - 1.822 to 2.343
-     - -
+     - 0.0585
    * - ``clk_reg``
      - typical
      - 0.0171
      - 1.127 to 1.456
-     - -
+     - 0.0533
    * - ``clk_reg``
      - fast
      - 0.0153
      - 0.747 to 0.954
-     - -
+     - 0.0481
 
 The upstream must hold ``vertex_valid`` and ``vertex_data`` until the
 transfer, as the interface description states. The SDC view of each mode
