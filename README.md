@@ -26,7 +26,7 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 | Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
 |---|---|---|---|
 | 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
-| 1.1 | in work | not run; the first run's `make signoff` (commit d7b4415, flow at ccdce93) gave `SIGNOFF FAIL fracture_engine (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt, record` | The clock network rebuilt for power and insertion delay (one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains): clock power 20.7 mW from 58.6 mW |
+| 1.1 | in work | not run; the first run's `make signoff` (commit d7b4415, flow at ccdce93) gave `SIGNOFF FAIL fracture_engine (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt, record` and `SIGNOFF FAIL fracture_engine_revb (not signed off): 27 passed; failed: clocks, electrical, rebuilt, record` | The clock network rebuilt for power and insertion delay (one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains): clock power 20.7 mW from 58.6 mW |
 
 A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
 empty `build/` (`make -j2 signoff POST_THREADS=8 PNR_THREADS=8
@@ -44,9 +44,8 @@ since the testbench is locked at release 1.0.
 Release 1.0 is signed off, and release 1.1 is in work. The RTL and flow at
 the head of the repository are release 1.1's and are not signed off, while
 the views under [views/](views/) and the layout pictures are still release
-1.0's. Release 1.1's first layout run reached revision A's sign-off, which
-fails; revision B's sign-off had not finished at landing, and no release run
-of release 1.1 has been made. The run's flow is that of commit ccdce93; the
+1.0's. Release 1.1's first layout run reached both revisions' sign-off,
+which fails, and no release run of release 1.1 has been made. The run's flow is that of commit ccdce93; the
 head's tree stage differs only by commit 5f5fa9e, which wrote a
 byte-identical tree-stage database on the same placed database.
 
@@ -113,8 +112,10 @@ run's views (317 fF before). It misses setup by 0.288 ns at one endpoint,
 port-register skew (0.655 ns against 0.5 ns), clock-pin slew at typical
 (201 ps against 150 ps at two pins) and one capacitance limit, and its views
 and record are not committed, since the release is not signed off. Revision
-B was built on it (`check_revb` PASS, 9 of 53,197 cells moved), and its
-sign-off did not finish before landing. Everything else passed, DRC and LVS
+B was built on it (`check_revb` PASS, 9 of 53,197 cells moved): `SIGNOFF FAIL
+fracture_engine_revb (not signed off): 27 passed; failed: clocks,
+electrical, rebuilt, record`, with setup +0.024 ns and the same clock and
+capacitance misses. Everything else passed, DRC and LVS
 included ([runs/signoff.rst](runs/signoff.rst)).
 
 ### Release 1.0
