@@ -224,11 +224,14 @@ Open:
   4.109 ns), set by the balance chains and the branches behind two clock
   gates in series; the integration notes give it to the chip's tree.
   Release 1.1 addresses it, and its own open items follow.
-- Release 1.1: no layout run has reached sign-off. `make signoff` from a
-  clean checkout, `--release` on both revisions, revision B's rebuild by its
-  ECO on the new revision A, the new views with the clock pins' capacitance
-  and insertion delay per corner in the integration notes, and new layout
-  pictures are all still to come.
+- Release 1.1: the first run's `make signoff` fails for both revisions
+  (setup -0.288 ns at one endpoint in revision A, port-register skew,
+  clock-pin slew at typical, one capacitance limit; hold +0.018 ns at fast,
+  below release 1.0's +0.033 ns), each listed in `signoff/pending`. A
+  passing `make signoff` from a clean checkout, `--release` on both
+  revisions, the committed views, the record and new layout pictures are
+  still to come; the integration notes give the first run's clock figures,
+  marked as not signed off.
 - Release 1.1: the project's clock check fails, and stands in
   `signoff/pending`. At the tree stage it reads `clk_core` insertion delay
   2.673 ns against 2.0 ns, skew 0.382 ns for `clk_core` and 0.626 ns for
