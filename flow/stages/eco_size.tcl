@@ -6,8 +6,9 @@
 #   ECO_MODE        func or shift
 #   ECO_INPUT       database to repair, ECO_OUTPUT the database to write
 #   ECO_PARASITICS  folder of the extraction, ECO_ROUTED the name of its SPEF files
-#   ECO_CLOCK       1 to balance the clock tree a further round and buffer SRAM clock pins whose slew
-#                   exceeds the clock check's bar less the margin, before the functional repair
+#   ECO_CLOCK       1 to trim the clock tree's buffers on the extraction, balance it a further round
+#                   where the balance pass is on, and buffer SRAM clock pins whose slew exceeds the
+#                   clock check's bar less the margin, before the functional repair
 
 source [file join [file dirname [file normalize [info script]]] post_load.tcl]
 set mode $::env(ECO_MODE)
@@ -23,6 +24,16 @@ set clock_round [expr {[info exists ::env(ECO_CLOCK)] ? $::env(ECO_CLOCK) : 0}]
 # much. A branch more than tolerance plus a step below the latest register gets buffers.
 set clock_close_step 0.12
 set clock_close_tolerance 0.10
+# The routed trim's goal, as a fraction of the way up clk_core's sorted register arrivals, its reach
+# (no branch whose latest register lies this far past the goal is slowed), and its tolerance and
+# rounds a level (clock_route_trim.tcl). On the routed ECO's last pass of the first release 1.1 run
+# (commit d7b4415, flow at ccdce93), fixed goals of 2.4, 2.6 and 2.8 ns and fractions of 0.6, 0.7 and
+# 0.8 were tried on its extraction; 0.8 with a reach of 0.45 ns left the narrowest spread (2.369 to
+# 3.295 ns from 1.693 to 3.555 ns): see runs/clock_tree.rst.
+set clock_route_fraction 0.80
+set clock_route_tolerance 0.04
+set clock_route_rounds 4
+set clock_route_reach 0.45
 load_stage $input
 set_wires
 set_dont_use_cells
@@ -94,6 +105,10 @@ if {$mode eq "func" && $clock_round && $clock_balance} {
         [tcl::mathop::+ 0 {*}[lmap chain [dict values $delayed] {lindex $chain 0}]]]
 }
 if {$mode eq "func" && $clock_round} {
+    # Trim the tree's buffers by drive strength on the routed extraction, then give the slow clock
+    # pins their buffers and sizes
+    source [file join $stage_dir clock_route_trim.tcl]
+    route_trim_tree $clock_route_fraction $clock_route_tolerance $clock_route_rounds $clock_route_reach
     source [file join $stage_dir sram_clocks.tcl]
     buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
     upsize_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}] 3

@@ -97,7 +97,7 @@ $(POST_BUILD)/12_eco_last.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.t
 # Revision B's repair sequence (eco_size.tcl, eco_route.tcl): each mode is repaired in a session of
 # its own on the same extraction, and the touched nets are then routed globally and in detail.
 $(POST_BUILD)/13_close_func.odb: $(POST_BUILD)/12_eco_last.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
-		$(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/sram_clocks.tcl
+		$(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_route_trim.tcl $(POST_STAGES)/clock_trim.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco_last,12_eco_last_extract)
 	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=12_eco_last ECO_OUTPUT=13_close_func ECO_PARASITICS=12_eco_last_parasitics ECO_ROUTED=12_eco_last ECO_CLOCK=1,13_close_func)
@@ -110,8 +110,25 @@ $(POST_BUILD)/13_close.odb: $(POST_BUILD)/13_close_shift.odb $(POST_STAGES)/eco_
 	@echo "Running $@"
 	@$(call POST_RUN,eco_route,ECO_INPUT=13_close_shift ECO_OUTPUT=13_close,13_close)
 
+# Repair once more on the extraction of the closing pass's own route
+# The closing pass trims the clock tree's buffers, and the route stage then reroutes every net of a
+# resized buffer, so its timing is read again on the new wires: sizing and hold repair in each mode,
+# then a route of the touched nets.
+$(POST_BUILD)/14_settle_func.odb: $(POST_BUILD)/13_close.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl
+	@echo "Running $@"
+	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=13_close,13_close_extract)
+	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=13_close ECO_OUTPUT=14_settle_func ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close,14_settle_func)
+
+$(POST_BUILD)/14_settle_shift.odb: $(POST_BUILD)/14_settle_func.odb $(POST_STAGES)/eco_size.tcl
+	@echo "Running $@"
+	@$(call POST_RUN,eco_size,ECO_MODE=shift ECO_INPUT=14_settle_func ECO_OUTPUT=14_settle_shift ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close,14_settle_shift)
+
+$(POST_BUILD)/14_settle.odb: $(POST_BUILD)/14_settle_shift.odb $(POST_STAGES)/eco_route.tcl
+	@echo "Running $@"
+	@$(call POST_RUN,eco_route,ECO_INPUT=14_settle_shift ECO_OUTPUT=14_settle,14_settle)
+
 # Revision B hands its own repaired database to this rule as POST_ECO_LAST.
-POST_ECO_LAST ?= 13_close
+POST_ECO_LAST ?= 14_settle
 $(POST_BUILD)/final_eco.odb: $(POST_BUILD)/$(POST_ECO_LAST).odb $(POST_STAGES)/final.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,final,POST_FINAL_INPUT=$(POST_ECO_LAST) POST_FINAL_NAME=final_eco,final_eco)

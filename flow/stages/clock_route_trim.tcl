@@ -1,0 +1,115 @@
+# Clock branch trim on the routed database
+
+# The tree stage trims each branch by drive strength on placement estimates (clock_trim.tcl). The
+# routed wires differ from them most where a clock net runs round the SRAM rows: on the first run of
+# release 1.1 the branches north of the trunk's centre reached their gate copies up to 1 ns after
+# those to the south. This pass trims the same buffers again on the extraction of the routed
+# database, from the trunk down. A resized buffer keeps its pins, so the extraction stays on its
+# nets and every round times the real wires; the route stage then reroutes the nets of each changed
+# cell.
+
+source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
+
+# The mean clock arrival of the registers below each buffer that the pattern names
+# Returns a dict from buffer name to the list of its registers' arrivals, SRAMs left out.
+proc route_trim_below {clock pattern} {
+    set below [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            utl::error FLW 131 "No clock arrival at [get_full_name $pin]."
+        }
+        dict lappend below "" $arrival
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {[string match $pattern [$driver getName]]} {
+                dict lappend below [$driver getName] $arrival
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm CLK]
+            }
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    return $below
+}
+
+# Resize the buffers whose registers are early or late against a goal, on the loaded parasitics
+# Each round steps each buffer that the pattern names one size down when the mean arrival of its
+# registers lies more than the tolerance before the goal and its latest register before the
+# ceiling, and one size up when the mean lies after the goal. A trunk buffer above both early and
+# late branches is so never slowed for its early ones, which made its late ones later still. With
+# up_only set, buffers are only made stronger, for the leaf buffers whose weaker sizes would slow
+# the register clock pins' edges. Returns the number of buffers resized.
+proc route_trim_branches {clock pattern sizes tolerance rounds goal ceiling {up_only 0}} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set below [route_trim_below $clock $pattern]
+        set values [dict get $below ""]
+        dict unset below ""
+        set changed 0
+        dict for {name arrivals} $below {
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set inst [$block findInst $name]
+            set latest [tcl::mathfunc::max {*}$arrivals]
+            if {$mean < $goal - $tolerance && $latest < $ceiling && !$up_only} {
+                incr changed [trim_step $inst -1 $sizes]
+            } elseif {$mean > $goal + $tolerance} {
+                incr changed [trim_step $inst 1 $sizes]
+            }
+        }
+        puts [format "Routed clock trim %s round %d: %d registers, %.3f to %.3f ns, goal %.3f ns, %d of %d %s buffers resized" \
+            $clock $round [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $goal \
+            $changed [dict size $below] $pattern]
+        incr total $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+# Trim clk_core from the trunk down to a goal taken from its registers' arrivals
+# The goal is the given fraction of the way up the sorted arrivals before the trim: the trunk can
+# only slow its early branches, since its buffers north of the centre are at the largest size, so a
+# goal near the median leaves the late branches where they are. No branch whose latest register lies
+# past the goal by more than the reach is slowed. Drive buffers range up to size 16;
+# leaf buffers are only made stronger, up to size 8, so that no register clock pin gets a slower
+# edge and the leaves' input load stays near the tree stage's.
+proc route_trim_tree {fraction tolerance rounds reach} {
+    set values [lsort -real [dict get [route_trim_below clk_core clk_core_trunk_?] ""]]
+    set goal [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+    set ceiling [expr {$goal + $reach}]
+    puts [format "Routed clock trim clk_core: %d registers, %.3f to %.3f ns, goal %.3f ns at %.2f of the arrivals, ceiling %.3f ns" \
+        [llength $values] [lindex $values 0] [lindex $values end] $goal $fraction $ceiling]
+    set trunk_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    foreach pattern {clk_core_trunk_? clk_core_trunk_?_? clk_core_trunk_?_?_? clk_core_trunk_?_?_?_?} {
+        incr resized [route_trim_branches clk_core $pattern $trunk_sizes $tolerance $rounds $goal $ceiling]
+    }
+    incr resized [route_trim_branches clk_core *_drive_* {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+        $tolerance $rounds $goal $ceiling]
+    incr resized [route_trim_branches clk_core *_leaf_* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $tolerance $rounds $goal $ceiling 1]
+    set values [lsort -real [dict get [route_trim_below clk_core clk_core_trunk_?] ""]]
+    puts [format "Routed clock trim clk_core: %d buffers resized, %.3f to %.3f ns after it" $resized [lindex $values 0] [lindex $values end]]
+    return $goal
+}
