@@ -113,3 +113,23 @@ proc route_trim_tree {fraction tolerance rounds reach} {
     puts [format "Routed clock trim clk_core: %d buffers resized, %.3f to %.3f ns after it" $resized [lindex $values 0] [lindex $values end]]
     return $goal
 }
+
+# Trim clk_reg's stand-in branch to its gated registers
+# clk_reg's four ungated registers (the reset and acknowledge synchronizers) hang below a stand-in
+# buffer in place of a gate copy, and the smallest buffer is about 0.5 ns faster there than the
+# port gate's sg13g2_slgcp_1 and its drive (1.971 against 2.458 to 2.518 ns on the first run's
+# routed ECO database). Delay cells with the buffer's pins extend the sizes below sg13g2_buf_1, so
+# that the stand-in and its drive buffer can slow the branch; the goal is the median of clk_reg's
+# registers.
+proc route_trim_reg {tolerance rounds} {
+    set values [lsort -real [dict get [route_trim_below clk_reg *_standin_*] ""]]
+    set goal [lindex $values [expr {[llength $values] / 2}]]
+    set sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set resized 0
+    foreach pattern {*_standin_? *_standin_?? *_standin_?_drive_? *_standin_??_drive_?} {
+        incr resized [route_trim_branches clk_reg $pattern $sizes $tolerance $rounds $goal [expr {$goal + 1.0}]]
+    }
+    set values [lsort -real [dict get [route_trim_below clk_reg *_standin_*] ""]]
+    puts [format "Routed clock trim clk_reg: goal %.3f ns, %d cells resized, %.3f to %.3f ns after it" $goal $resized \
+        [lindex $values 0] [lindex $values end]]
+}

@@ -109,6 +109,7 @@ if {$mode eq "func" && $clock_round} {
     # pins their buffers and sizes
     source [file join $stage_dir clock_route_trim.tcl]
     route_trim_tree $clock_route_fraction $clock_route_tolerance $clock_route_rounds $clock_route_reach
+    route_trim_reg $clock_route_tolerance $clock_route_rounds
     source [file join $stage_dir sram_clocks.tcl]
     buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
     upsize_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}] 3

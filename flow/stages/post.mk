@@ -112,12 +112,13 @@ $(POST_BUILD)/13_close.odb: $(POST_BUILD)/13_close_shift.odb $(POST_STAGES)/eco_
 
 # Repair once more on the extraction of the closing pass's own route
 # The closing pass trims the clock tree's buffers, and the route stage then reroutes every net of a
-# resized buffer, so its timing is read again on the new wires: sizing and hold repair in each mode,
-# then a route of the touched nets.
-$(POST_BUILD)/14_settle_func.odb: $(POST_BUILD)/13_close.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl
+# resized buffer, so its timing is read again on the new wires: a further trim round and the clock
+# pins' slew, sizing and hold repair in each mode, then a route of the touched nets.
+$(POST_BUILD)/14_settle_func.odb: $(POST_BUILD)/13_close.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
+		$(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_route_trim.tcl $(POST_STAGES)/clock_trim.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=13_close,13_close_extract)
-	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=13_close ECO_OUTPUT=14_settle_func ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close,14_settle_func)
+	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=13_close ECO_OUTPUT=14_settle_func ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close ECO_CLOCK=1,14_settle_func)
 
 $(POST_BUILD)/14_settle_shift.odb: $(POST_BUILD)/14_settle_func.odb $(POST_STAGES)/eco_size.tcl
 	@echo "Running $@"
