@@ -10,48 +10,6 @@
 
 source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
 
-# The mean clock arrival of the registers below each buffer that the pattern names
-# Returns a dict from buffer name to the list of its registers' arrivals, SRAMs left out.
-proc route_trim_below {clock pattern} {
-    set below [dict create]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} {
-            utl::error FLW 131 "No clock arrival at [get_full_name $pin]."
-        }
-        dict lappend below "" $arrival
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        while {$net ne "NULL"} {
-            set driver "NULL"
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "NULL"} {
-                break
-            }
-            if {[string match $pattern [$driver getName]]} {
-                dict lappend below [$driver getName] $arrival
-                break
-            }
-            set input [$driver findITerm A]
-            if {$input eq "NULL"} {
-                set input [$driver findITerm CLK]
-            }
-            if {$input eq "NULL"} {
-                break
-            }
-            set net [$input getNet]
-        }
-    }
-    return $below
-}
-
 # Resize the buffers whose registers are early or late against a goal, on the loaded parasitics
 # Each round steps each buffer that the pattern names one size down when the mean arrival of its
 # registers lies more than the tolerance before the goal and its latest register before the
@@ -63,7 +21,7 @@ proc route_trim_branches {clock pattern sizes tolerance rounds goal ceiling {up_
     set block [ord::get_db_block]
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set below [route_trim_below $clock $pattern]
+        set below [trim_below $clock $pattern]
         set values [dict get $below ""]
         dict unset below ""
         set changed 0
@@ -96,7 +54,7 @@ proc route_trim_branches {clock pattern sizes tolerance rounds goal ceiling {up_
 # leaf buffers are only made stronger, up to size 8, so that no register clock pin gets a slower
 # edge and the leaves' input load stays near the tree stage's.
 proc route_trim_tree {fraction tolerance rounds reach} {
-    set values [lsort -real [dict get [route_trim_below clk_core clk_core_trunk_?] ""]]
+    set values [lsort -real [dict get [trim_below clk_core clk_core_trunk_?] ""]]
     set goal [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
     set ceiling [expr {$goal + $reach}]
     puts [format "Routed clock trim clk_core: %d registers, %.3f to %.3f ns, goal %.3f ns at %.2f of the arrivals, ceiling %.3f ns" \
@@ -109,7 +67,7 @@ proc route_trim_tree {fraction tolerance rounds reach} {
     incr resized [route_trim_branches clk_core *_drive_* {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
         $tolerance $rounds $goal $ceiling]
     incr resized [route_trim_branches clk_core *_leaf_* {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $tolerance $rounds $goal $ceiling 1]
-    set values [lsort -real [dict get [route_trim_below clk_core clk_core_trunk_?] ""]]
+    set values [lsort -real [dict get [trim_below clk_core clk_core_trunk_?] ""]]
     puts [format "Routed clock trim clk_core: %d buffers resized, %.3f to %.3f ns after it" $resized [lindex $values 0] [lindex $values end]]
     return $goal
 }
@@ -122,14 +80,14 @@ proc route_trim_tree {fraction tolerance rounds reach} {
 # that the stand-in and its drive buffer can slow the branch; the goal is the median of clk_reg's
 # registers.
 proc route_trim_reg {tolerance rounds} {
-    set values [lsort -real [dict get [route_trim_below clk_reg *_standin_*] ""]]
+    set values [lsort -real [dict get [trim_below clk_reg *_standin_*] ""]]
     set goal [lindex $values [expr {[llength $values] / 2}]]
     set sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
     set resized 0
     foreach pattern {*_standin_? *_standin_?? *_standin_?_drive_? *_standin_??_drive_?} {
         incr resized [route_trim_branches clk_reg $pattern $sizes $tolerance $rounds $goal [expr {$goal + 1.0}]]
     }
-    set values [lsort -real [dict get [route_trim_below clk_reg *_standin_*] ""]]
+    set values [lsort -real [dict get [trim_below clk_reg *_standin_*] ""]]
     puts [format "Routed clock trim clk_reg: goal %.3f ns, %d cells resized, %.3f to %.3f ns after it" $goal $resized \
         [lindex $values 0] [lindex $values end]]
 }

@@ -17,6 +17,50 @@ proc trim_median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# The clock arrivals of the registers below each buffer that the pattern names
+# Times every register clock pin of the clock, SRAMs left out, and walks up from each to the first
+# buffer whose name matches. Returns a dict from buffer name to its registers' arrivals, with every
+# register's arrival under the empty name.
+proc trim_below {clock pattern} {
+    set below [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            utl::error FLW 130 "No clock arrival at [get_full_name $pin]."
+        }
+        dict lappend below "" $arrival
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {[string match $pattern [$driver getName]]} {
+                dict lappend below [$driver getName] $arrival
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm CLK]
+            }
+            if {$input eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+    }
+    return $below
+}
+
 # Resize the branch buffers whose registers are early or late
 # Each round times every register clock pin of the clocks on the placed wires, SRAMs left out, and
 # steps each buffer named by the pattern one drive strength down when the mean arrival of the
@@ -27,43 +71,9 @@ proc trim_branches {clock pattern sizes tolerance rounds {target ""}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         # Estimate the wires again, since a replaced cell leaves its nets without parasitics
         estimate_parasitics -placement
-        set below [dict create]
-        set values {}
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-                continue
-            }
-            set arrival [get_property $pin arrival_max_rise]
-            if {![string is double -strict $arrival]} {
-                utl::error FLW 130 "No clock arrival at [get_full_name $pin]."
-            }
-            lappend values $arrival
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            while {$net ne "NULL"} {
-                set driver "NULL"
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
-                if {$driver eq "NULL"} {
-                    break
-                }
-                if {[string match $pattern [$driver getName]]} {
-                    dict lappend below [$driver getName] $arrival
-                    break
-                }
-                set input [$driver findITerm A]
-                if {$input eq "NULL"} {
-                    set input [$driver findITerm CLK]
-                }
-                if {$input eq "NULL"} {
-                    break
-                }
-                set net [$input getNet]
-            }
-        }
+        set below [trim_below $clock $pattern]
+        set values [dict get $below ""]
+        dict unset below ""
         set median [trim_median $values]
         set goal [expr {$target eq "" ? $median : $target}]
         set low [tcl::mathfunc::min {*}$values]
