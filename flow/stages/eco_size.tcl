@@ -7,8 +7,9 @@
 #   ECO_INPUT       database to repair, ECO_OUTPUT the database to write
 #   ECO_PARASITICS  folder of the extraction, ECO_ROUTED the name of its SPEF files
 #   ECO_CLOCK       1 to trim the clock tree's buffers on the extraction, balance it a further round
-#                   where the balance pass is on, and buffer SRAM clock pins whose slew exceeds the
-#                   clock check's bar less the margin, before the functional repair
+#                   where the balance pass is on, and buffer SRAM clock pins and upsize clock
+#                   drivers whose slew exceeds the clock check's bar less the margin, before the
+#                   functional repair; 2 for the SRAM clock pins and clock drivers alone
 
 source [file join [file dirname [file normalize [info script]]] post_load.tcl]
 set mode $::env(ECO_MODE)
@@ -26,10 +27,10 @@ set clock_close_step 0.12
 set clock_close_tolerance 0.10
 # The routed trim's goal, as a fraction of the way up clk_core's sorted register arrivals, its reach
 # (no branch whose latest register lies this far past the goal is slowed), and its tolerance and
-# rounds a level (clock_route_trim.tcl). On the routed ECO's last pass of the first release 1.1 run
-# (commit d7b4415, flow at ccdce93), fixed goals of 2.4, 2.6 and 2.8 ns and fractions of 0.6, 0.7 and
-# 0.8 were tried on its extraction; 0.8 with a reach of 0.45 ns left the narrowest spread (2.369 to
-# 3.295 ns from 1.693 to 3.555 ns): see runs/clock_tree.rst.
+# rounds a level (clock_route_trim.tcl). On the first release 1.1 run's routed ECO database with its
+# clock tree routed again (commit d7b4415, flow at ccdce93, clock_route.tcl in a scratch session),
+# fractions of 0.7 and 0.8 left 1.879 to 2.662 and 1.967 to 2.644 ns at slow (from 1.786 to
+# 2.781 ns): see runs/clock_tree.rst.
 set clock_route_fraction 0.80
 set clock_route_tolerance 0.04
 set clock_route_rounds 4
@@ -87,7 +88,7 @@ remove_fillers
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
-if {$mode eq "func" && $clock_round && $clock_balance} {
+if {$mode eq "func" && $clock_round == 1 && $clock_balance} {
     # A third balance round on clk_core, on the extraction that holds the routed ECO's two rounds
     # The rounds before it measure their own buffers without wires, and the run of commit f7757b9's
     # clock check read 0.393 ns of clk_core skew after them (3.716 to 4.109 ns, five registers of one
@@ -105,11 +106,13 @@ if {$mode eq "func" && $clock_round && $clock_balance} {
         [tcl::mathop::+ 0 {*}[lmap chain [dict values $delayed] {lindex $chain 0}]]]
 }
 if {$mode eq "func" && $clock_round} {
-    # Trim the tree's buffers by drive strength on the routed extraction, then give the slow clock
-    # pins their buffers and sizes
-    source [file join $stage_dir clock_route_trim.tcl]
-    route_trim_tree $clock_route_fraction $clock_route_tolerance $clock_route_rounds $clock_route_reach
-    route_trim_reg $clock_route_tolerance $clock_route_rounds
+    # Trim the tree's buffers by drive strength on the routed extraction (ECO_CLOCK 1 only), then
+    # give the slow clock pins their buffers and sizes
+    if {$clock_round == 1} {
+        source [file join $stage_dir clock_route_trim.tcl]
+        route_trim_tree $clock_route_fraction $clock_route_tolerance $clock_route_rounds $clock_route_reach
+        route_trim_reg $clock_route_tolerance $clock_route_rounds
+    }
     source [file join $stage_dir sram_clocks.tcl]
     buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
     upsize_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}] 3

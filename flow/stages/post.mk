@@ -93,38 +93,52 @@ $(POST_BUILD)/12_eco_last.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.t
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco,12_eco_extract)
 	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco POST_ECO_OUTPUT=12_eco_last POST_ECO_MODE=last,12_eco_last)
 
-# Close by sizing and hold repair on the extraction of the last pass, with a third clock balance round
+# Route the clock tree again, with every other net's wires in place
+# The block's global route took the trunk's northern nets round the SRAM rows (0.52 ns of wire from
+# the centre buffer against 0.06 ns to the south); routed alone on the routed database they ran
+# straight. clock_route.tcl takes the wires off every clock net and eco_route.tcl routes them.
+$(POST_BUILD)/12_clock.odb: $(POST_BUILD)/12_eco_last.odb $(POST_STAGES)/clock_route.tcl $(POST_COMMON)
+	@echo "Running $@"
+	@$(call POST_RUN,clock_route,ECO_INPUT=12_eco_last ECO_OUTPUT=12_clock,12_clock)
+
+$(POST_BUILD)/12_clock_route.odb: $(POST_BUILD)/12_clock.odb $(POST_STAGES)/eco_route.tcl $(POST_COMMON)
+	@echo "Running $@"
+	@$(call POST_RUN,eco_route,ECO_INPUT=12_clock ECO_OUTPUT=12_clock_route,12_clock_route)
+
+# Close by a trim of the clock tree, sizing and hold repair on the extraction of the clock route
 # Revision B's repair sequence (eco_size.tcl, eco_route.tcl): each mode is repaired in a session of
-# its own on the same extraction, and the touched nets are then routed globally and in detail.
-$(POST_BUILD)/13_close_func.odb: $(POST_BUILD)/12_eco_last.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
-		$(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_route_trim.tcl $(POST_STAGES)/clock_trim.tcl
+# its own on the same extraction, and the touched nets are then routed globally and in detail. The
+# functional session first trims the clock tree's buffers by drive strength (clock_route_trim.tcl).
+$(POST_BUILD)/13_close_func.odb: $(POST_BUILD)/12_clock_route.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
+		$(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_route_trim.tcl $(POST_STAGES)/clock_trim.tcl \
+		$(POST_COMMON)
 	@echo "Running $@"
-	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco_last,12_eco_last_extract)
-	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=12_eco_last ECO_OUTPUT=13_close_func ECO_PARASITICS=12_eco_last_parasitics ECO_ROUTED=12_eco_last ECO_CLOCK=1,13_close_func)
+	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_clock_route,12_clock_route_extract)
+	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=12_clock_route ECO_OUTPUT=13_close_func ECO_PARASITICS=12_clock_route_parasitics ECO_ROUTED=12_clock_route ECO_CLOCK=1,13_close_func)
 
-$(POST_BUILD)/13_close_shift.odb: $(POST_BUILD)/13_close_func.odb $(POST_STAGES)/eco_size.tcl
+$(POST_BUILD)/13_close_shift.odb: $(POST_BUILD)/13_close_func.odb $(POST_STAGES)/eco_size.tcl $(POST_COMMON)
 	@echo "Running $@"
-	@$(call POST_RUN,eco_size,ECO_MODE=shift ECO_INPUT=13_close_func ECO_OUTPUT=13_close_shift ECO_PARASITICS=12_eco_last_parasitics ECO_ROUTED=12_eco_last,13_close_shift)
+	@$(call POST_RUN,eco_size,ECO_MODE=shift ECO_INPUT=13_close_func ECO_OUTPUT=13_close_shift ECO_PARASITICS=12_clock_route_parasitics ECO_ROUTED=12_clock_route,13_close_shift)
 
-$(POST_BUILD)/13_close.odb: $(POST_BUILD)/13_close_shift.odb $(POST_STAGES)/eco_route.tcl
+$(POST_BUILD)/13_close.odb: $(POST_BUILD)/13_close_shift.odb $(POST_STAGES)/eco_route.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,eco_route,ECO_INPUT=13_close_shift ECO_OUTPUT=13_close,13_close)
 
 # Repair once more on the extraction of the closing pass's own route
-# The closing pass trims the clock tree's buffers, and the route stage then reroutes every net of a
-# resized buffer, so its timing is read again on the new wires: a further trim round and the clock
-# pins' slew, sizing and hold repair in each mode, then a route of the touched nets.
+# The route stage gives every net of a resized buffer new wires, so the timing is read again on
+# them: the clock pins' slew, then sizing and hold repair in each mode, then a route of the touched
+# nets. The tree is not trimmed again, so that the trim's goal is taken once.
 $(POST_BUILD)/14_settle_func.odb: $(POST_BUILD)/13_close.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
-		$(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_route_trim.tcl $(POST_STAGES)/clock_trim.tcl
+		$(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_balance.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=13_close,13_close_extract)
-	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=13_close ECO_OUTPUT=14_settle_func ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close ECO_CLOCK=1,14_settle_func)
+	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=13_close ECO_OUTPUT=14_settle_func ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close ECO_CLOCK=2,14_settle_func)
 
-$(POST_BUILD)/14_settle_shift.odb: $(POST_BUILD)/14_settle_func.odb $(POST_STAGES)/eco_size.tcl
+$(POST_BUILD)/14_settle_shift.odb: $(POST_BUILD)/14_settle_func.odb $(POST_STAGES)/eco_size.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,eco_size,ECO_MODE=shift ECO_INPUT=14_settle_func ECO_OUTPUT=14_settle_shift ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close,14_settle_shift)
 
-$(POST_BUILD)/14_settle.odb: $(POST_BUILD)/14_settle_shift.odb $(POST_STAGES)/eco_route.tcl
+$(POST_BUILD)/14_settle.odb: $(POST_BUILD)/14_settle_shift.odb $(POST_STAGES)/eco_route.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,eco_route,ECO_INPUT=14_settle_shift ECO_OUTPUT=14_settle,14_settle)
 
