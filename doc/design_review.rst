@@ -303,4 +303,10 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The tree builder is no longer called: the own trunk and the two-level branches give every sink the same depth with no conditional level, the edits after the tree are gone, ``clk_reg``'s root and centre are delay cells, and the ``clk_core`` root steps off the SRAM's halo. SRAM clock pins keep their own gate copy and stay early.
      - open: the tree-stage trials read a spread of 0.38 to 0.57 ns, not within 0.300 ns, so the balance rounds were switched off on the evidence of no single-load runs rather than of skew; routed, the spread is 1.866 ns, set by clock nets detoured round the SRAM rows (``runs/signoff.rst``)
      - ``runs/clock_tree.rst``, ``make clock-check``.
+   * - 46
+     - Review, by a reviewer not part of it, of the routed clock trim before it landed (commits 7de09cb to 5bdf0e1): the trim raised every early register and cost 0.4 to 0.7 ns of setup before repair in its trials, and the chosen setting's setup and hold were not read; every net of a resized buffer is rerouted and the settle pass trimmed again with a new goal, so the final tree is never the one timed; ``clk_reg``'s stand-in and its drive could both become delay cells, a chain after the tree; a buffer could flip between two sizes; trunk buffers down to ``buf_2`` and drive buffers up to ``buf_16`` left the tree stage's ranges, with internal slew and clock power unread; the record and plan spoke of results that no run had made; the slew repair takes leaves to ``buf_16`` against the plan's size 8; stages 13 and 14 lacked the common inputs, and a clock without registers stopped with a Tcl error.
+     - serious
+     - The cause of the northern lateness is taken first: the closing pass routes the whole clock tree again with every other net's wires in place (``flow/stages/clock_route.tcl``), which ran the detoured trunk nets straight, and trims after that on its extraction. The settle pass repairs without trimming. Only the stand-in takes delay cells; each buffer moves one way only, and a step that takes a branch past the ceiling is undone; trunk and drive buffers keep the tree stage's ranges. Plan and record say which figures come from scratch sessions and which from the run; the plan states that the slew repair may reach size 16; the stages list the common inputs, and an empty register list stops with FLW 133.
+     - open: in scratch sessions on the first run's database the clock route alone read 1.786 to 2.781 ns and the trim 1.967 to 2.644 ns at slow, so the 2.0 ns insertion bar and the 0.300 ns skew bar are still missed; the run of commit 22aea17 gives the signed-off figures, clock power and slews (``runs/signoff.rst``)
+     - ``runs/clock_tree.rst``, ``runs/signoff.rst``, ``make clock-check``.
 

@@ -478,11 +478,36 @@ than two single-load buffers in a row, and no delay chain is added after the
 tree is built. SRAM clock pins keep a gate copy of their own with no branch
 below it, so that they are clocked early.
 
+The placed wires cannot show the wires that the router gives the clock nets.
+On the first routed database the block's global route took the trunk's
+northern nets round the SRAM rows, and the northern branches reached their
+gate copies up to 1 ns after the southern ones; routed again alone, with
+every other net's wires in place, the same nets ran straight. After the
+routed ECO, the closing pass therefore takes the wires off every clock net and
+routes the clock tree again, then trims the same buffers once more on that
+route's extraction, from the trunk down, toward a goal 0.8 of the way up the
+registers' sorted arrivals: trunk buffers between sizes 4 and 16 and drive
+buffers between 1 and 8 step down where their registers are early (unless
+their latest register already lies more than 0.45 ns past the goal, and a step
+that takes it past that is undone) and up where late, each buffer in one
+direction only, and leaf buffers only step up, to size 8 at most, so that no
+register clock pin gets a slower edge; the slew repair that follows may still
+take a leaf or drive buffer to size 16 where a register clock pin's edge is
+over the bar. A resized buffer keeps its place in the tree and adds no cell.
+The route stage then reroutes the nets of every
+resized cell, and a settle pass repairs clock-pin slew, setup by sizing and
+hold on the extraction of that route, without trimming again.
+
 In ``shift`` one tester clock drives both ports, and ``clk_reg``'s 72 registers
 lie near its port. Its root and trunk centre are delay cells
 (``sg13g2_dlygate4sd3_1``), which bring its insertion delay near
 ``clk_core``'s, and its drive and leaf buffers are trimmed to ``clk_core``'s
-median.
+median. Its four ungated registers hang below a stand-in buffer, which is
+faster than the port gate's ``sg13g2_slgcp_1``; the routed trim gives that
+stand-in alone delay cells (``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1``, which have a buffer's pins) as sizes below
+``sg13g2_buf_1``, toward the median of ``clk_reg``'s registers, so that a
+delay cell stands in the gate's place and its drive buffer stays a buffer.
 
 .. list-table::
    :header-rows: 1

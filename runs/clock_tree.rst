@@ -160,3 +160,180 @@ delay is the root's millimetre of wire to the centre and the centre's four
 long branches, and about 0.4 ns is the gate copy itself, whose single drive
 strength is ``sg13g2_slgcp_1``'s. The routed results of the run of this tree
 are in ``runs/signoff.rst``.
+
+Routed trim
+-----------
+
+On the first run's routed ECO database (``12_eco_last`` of the run of
+commit d7b4415, flow at ccdce93) the trunk's third level reached its gate
+copies at 1.27 to 1.41 ns south of the centre and at 1.89 to 2.46 ns north
+of it, at slow on the flow's extraction. The wire from the centre buffer
+to ``clk_core_trunk_1`` took 0.52 ns and to ``clk_core_trunk_3`` 0.41 ns,
+against 0.06 ns to ``clk_core_trunk_0`` at about the same distance: the
+northern trunk nets carry 0.32 to 0.38 pF against 0.11 to 0.14 pF for the
+southern ones over similar spans, since they run round the SRAM rows. The
+tree stage's estimates cannot see that. A first form of the fix (commit
+7de09cb) trimmed the tree's buffers on the routed extraction after the routed
+ECO (``flow/stages/clock_route_trim.tcl``). A resized
+buffer keeps its pins, and a test on that database showed that the timer
+keeps the extraction on its nets after ``replace_cell`` (the arrival below
+``clk_core_trunk_0`` read the same after a resize and a fresh read of the
+extraction), so each round times the routed wires exactly.
+
+Each trial below ran the trim from the same database and extraction in a
+scratch session (not kept) and timed every ``clk_core`` register clock pin
+at slow; the setup and hold figures are the flow's, on the same extraction,
+before any repair. Trunk buffers range from ``buf_2`` to ``buf_16``, drive
+buffers from ``buf_1`` to ``buf_16``, and leaf buffers are only made
+stronger.
+
+.. list-table:: Routed trim trials on the first run's routed ECO database, slow, flow's extraction
+   :header-rows: 1
+   :widths: 34 18 10 10 10 18
+
+   * - Trim
+     - Arrivals (ns)
+     - Median (ns)
+     - Setup before repair (ns)
+     - Hold before repair (ns)
+     - Note
+   * - none
+     - 1.693 to 3.555
+     - 2.407
+     - -0.02
+     - +0.03
+     - clock-pin slew up to 0.759 ns
+   * - goal 2.4 ns, leaves up to ``buf_16``
+     - 2.213 to 3.318
+     - 2.503
+     - -0.346
+     - +0.002
+     -
+   * - goal 2.6 ns, leaves up to ``buf_16``
+     - 2.369 to 3.292
+     - 2.620
+     - -0.434
+     - -0.043
+     - 611 leaves at ``buf_16``; clock-pin slew 0.420 ns
+   * - goal 2.8 ns, leaves up to ``buf_16``
+     - 2.362 to 3.817
+     - 2.862
+     - -0.688
+     - -0.094
+     - trunk buffers above early and late branches were slowed
+   * - goal at 0.7 of the arrivals (2.588 ns), leaves up to ``buf_8``
+     - 2.369 to 3.305
+     - 2.610
+     - -0.432
+     - +0.002
+     -
+   * - goal at 0.8 (2.661 ns)
+     - 2.366 to 3.443
+     - 2.660
+     - -0.532
+     - 0.000
+     -
+   * - goal at 0.6 (2.483 ns), no branch slowed whose latest register is past the goal by 0.6 ns
+     - 2.241 to 3.318
+     - 2.523
+     - not read
+     - not read
+     -
+   * - goal at 0.8, reach 0.45 ns (the flow's setting)
+     - 2.369 to 3.295
+     - 2.666
+     - not read
+     - not read
+     - 797 buffers resized; 10th to 90th percentile 2.613 to 2.812 ns
+   * - the same with drive buffers up to ``buf_8``
+     - 2.369 to 3.351
+     - 2.666
+     - not read
+     - not read
+     - 693 resized
+
+The trim could only slow the southern branches: the northern trunk buffers
+were already ``buf_16``. The latest registers (2.95 to 3.30 ns) all lay below
+``clk_core_trunk_1`` and ``clk_core_trunk_3_0``, whose branches reached their
+gate copies at 2.25 to 2.46 ns.
+
+The first form in a run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worktree of the first run was moved to commit 1439943 (the trim at 0.8
+with a reach of 0.45 ns and leaves up to ``buf_8``; ``clk_reg``'s stand-in
+trimmed with delay cells; a settle pass that trimmed and repaired again) and
+``make -j2 signoff SIGNOFF_FLAGS=--record`` rebuilt from the closing pass on.
+The closing pass's route rerouted the 948 nets of the 797 resized buffers,
+among them the trunk's centre net, and on that route's extraction
+``clk_core_trunk_1``'s input came 0.08 ns after the centre buffer's output
+instead of 0.52 ns (``clk_core_trunk_3``'s 0.17 instead of 0.41 ns): rerouted alone, with every other net's wires in place,
+the northern trunk nets ran straight. The tree that the trim had balanced
+on the detoured wires read 1.864 to 2.884 ns, now late in the south, and the
+settle pass's second trim, with a new goal, took it to 2.405 to 3.289 ns
+before rerouting 643 nets once more. The run was stopped during sign-off's
+DRC decks, once the new form below was ready; the checks that had ended
+read, for revision A, setup -0.111 ns at slow at 13 endpoints
+(``vertex_valid`` to ``u_vertex_loader.accept_point[26]``), hold -0.012 ns
+at fast (``u_active_edge_updater.write_fifo[265]`` to ``new_head[6]``'s scan
+input), port-register skew within its bar, clock-pin slew 231.74 ps at
+typical at one pin (``u_active_edge_updater.old_entries.head[57]``), and
+``u_shot_output.prefetch.head[0]`` driving 314 fF against 300; revision B
+passed slack with the same slew and capacitance misses.
+
+An independent review of that form (``doc/design_review.rst``, row 46)
+found, besides, that stand-in and drive could both become delay cells (a
+chain after the tree), that a buffer could flip between two sizes, that the
+trunk and drive ranges had left the tree stage's (``buf_2`` trunks, ``buf_16``
+drives on the weak gate output), and that the settle pass took a new goal.
+
+The second form: route the clock tree again, then trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 22aea17 takes the wires off all 2,217 clock nets of the routed ECO's
+last pass and routes them again with every other net in place
+(``flow/stages/clock_route.tcl``, then ``eco_route.tcl``), and trims on that
+route's extraction: trunk buffers ``buf_4`` to ``buf_16``, drive buffers
+``buf_1`` to ``buf_8``, each buffer moving one way only, a step that takes a
+branch past the ceiling undone, and only the stand-in of ``clk_reg`` given
+delay cells. The settle pass no longer trims. The trials below ran the clock
+route (six threads, 13 minutes, no router marker after two antenna rounds)
+and then the trim in scratch sessions on the same first-run database as
+above; figures at slow on the flow's extraction.
+
+.. list-table:: Trim after the clock route, first run's routed ECO database, slow
+   :header-rows: 1
+   :widths: 34 18 12 18 18
+
+   * - Trim
+     - ``clk_core`` arrivals (ns)
+     - Median (ns)
+     - 10th to 90th percentile (ns)
+     - Note
+   * - clock route alone
+     - 1.786 to 2.781
+     - 1.993
+     - 1.882 to 2.218
+     - clock-pin slew up to 0.369 ns
+   * - goal at 0.5, with a fault that let each buffer move one step only
+     - 1.827 to 2.666
+     - 2.012
+     - 1.951 to 2.199
+     - 603 buffers resized
+   * - goal at 0.7 (2.111 ns)
+     - 1.879 to 2.662
+     - 2.126
+     - 2.089 to 2.213
+     - 419 resized
+   * - goal at 0.8 (2.170 ns), the flow's setting
+     - 1.967 to 2.644
+     - 2.189
+     - 2.155 to 2.286
+     - 552 resized; ``clk_reg`` 2.452 to 2.488 ns (1.965 to 2.487 before), its stand-in ``sg13g2_dlygate4sd3_1``
+
+With the trunk routed straight, the latest registers (2.56 to 2.64 ns) hang
+on three leaves of ``u_active_edge_updater``'s gate copies 32 and 34, whose
+``buf_8`` leaf takes 0.33 to 0.36 ns to drive its wire. The clock route and
+the trim were not timed for setup and hold in these sessions; the closing
+and settle passes repair both. The results of the run of commit 22aea17 are
+in ``runs/signoff.rst``.
