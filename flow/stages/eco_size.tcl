@@ -116,10 +116,13 @@ if {$mode eq "func" && $clock_round} {
     source [file join $stage_dir sram_clocks.tcl]
     buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
     upsize_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}] 3
+    split_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
 }
 if {$mode eq "func"} {
     free_test_controls
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+    source [file join $stage_dir sram_clocks.tcl]
+    upsize_overloaded_drivers
     read_constraints $sdc
     # Before the incremental route was opened, this repair stopped with signal 11 in a pin swap, in
     # buffer removal (grt::GlobalRouter::getPinGridPositions) and in sizing. Buffering fails on a

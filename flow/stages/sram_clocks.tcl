@@ -94,3 +94,122 @@ proc upsize_slow_clock_drivers {limit rounds} {
     }
     return $total
 }
+
+# Give a far group of registers a buffer of its own where the largest clock buffer still drives
+# them with too much slew
+# On the run of commit 22aea17 the settle pass left five size-16 clock buffers over the slew bar at
+# slow (up to 0.216 ns at u_shot_output.gate.gate_clone_3_drive_0), whose registers lie far apart.
+# The half of such a buffer's registers farthest from it moves to a new sg13g2_buf_8 at their centre,
+# fed from the same net as the buffer, so that the registers keep their depth in the tree. A buffer
+# whose input net already has the fanout limit's eight loads is left, with a message. Returns the
+# count of new buffers.
+proc split_slow_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set drivers [dict create]
+    foreach clock {clk_core clk_reg} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                utl::error FLW 134 "No slew at [get_full_name $pin]."
+            }
+            if {$slew <= $limit} {
+                continue
+            }
+            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+                    dict set drivers [[$iterm getInst] getName] $slew
+                }
+            }
+        }
+    }
+    set added 0
+    dict for {name slew} $drivers {
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        if {[llength [$input_net getITerms]] - 1 >= 8} {
+            puts [format "Clock driver %s: slew %.3f ns, its input net has eight loads, not split" $name $slew]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set sinks {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found sink_x sink_y
+                lappend sinks [list $iterm [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        set far [lrange [lsort -real -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+        set center_x 0.0
+        set center_y 0.0
+        foreach sink $far {
+            set center_x [expr {$center_x + [lindex $sink 2]}]
+            set center_y [expr {$center_y + [lindex $sink 3]}]
+        }
+        set buffer [odb::dbInst_create $block $master "${name}_split"]
+        set split_net [odb::dbNet_create $block "${name}_split_net"]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm X] connect $split_net
+        foreach sink $far {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $split_net
+        }
+        $buffer setLocation [expr {round($center_x / [llength $far])}] [expr {round($center_y / [llength $far])}]
+        $buffer setPlacementStatus PLACED
+        puts [format "Clock driver %s: slew %.3f ns, %d of %d sinks moved to %s" $name $slew [llength $far] [llength $sinks] "${name}_split"]
+        incr added
+    }
+    puts "Clock drivers split for slew: $added"
+    return $added
+}
+
+# Upsize the drivers that exceed their capacitance limit on the routed extraction
+# repair_design sized none of them on the routed database of the run of commit 22aea17, where
+# u_shot_output.prefetch.head[0]'s sg13g2_sdfrbpq_1 drove its wire over its 300 fF limit at slow. Each
+# such driver steps to the next drive strength of its cell, where the library has one. Returns the
+# count.
+proc upsize_overloaded_drivers {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [sta::redirect_string_end]
+    set resized 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $inst_name]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 135 "Cannot find the instance of $inst_name/$pin_name."
+        }
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
+            puts "Overloaded driver $inst_name/$pin_name ($name): no larger size"
+            continue
+        }
+        set next ""
+        foreach larger {2 4 8 16} {
+            if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+                set next ${base}_$larger
+                break
+            }
+        }
+        if {$next eq ""} {
+            puts "Overloaded driver $inst_name/$pin_name ($name): no larger size"
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] $next
+        puts "Overloaded driver $inst_name/$pin_name: $name to $next"
+        incr resized
+    }
+    puts "Drivers upsized for capacitance: $resized"
+    return $resized
+}
