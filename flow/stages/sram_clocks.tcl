@@ -99,10 +99,12 @@ proc upsize_slow_clock_drivers {limit rounds} {
 # them with too much slew
 # On the run of commit 22aea17 the settle pass left five size-16 clock buffers over the slew bar at
 # slow (up to 0.216 ns at u_shot_output.gate.gate_clone_3_drive_0), whose registers lie far apart.
-# The half of such a buffer's registers farthest from it moves to a new sg13g2_buf_8 at their centre,
-# fed from the same net as the buffer, so that the registers keep their depth in the tree. A buffer
-# whose input net already has the fanout limit's eight loads is left, with a message. Returns the
-# count of new buffers.
+# The half of such a buffer's loads farthest from it moves to a new sg13g2_buf_8 beside it, fed from
+# the same net, so that the loads keep their depth in the tree and each buffer drives half the wire.
+# Placed at the far loads' centre instead, on the run of commit 528ec33, the new buffer gave a gate
+# copy's weak sg13g2_slgcp_1 a long wire (1.03 ns to its output, and -0.59 ns of hold at slow). A
+# buffer whose input net already has the fanout limit's eight loads is left, with a message. Returns
+# the count of new buffers.
 proc split_slow_clock_drivers {limit} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -144,14 +146,13 @@ proc split_slow_clock_drivers {limit} {
             continue
         }
         set far [lrange [lsort -real -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-        set center_x 0.0
-        set center_y 0.0
-        foreach sink $far {
-            set center_x [expr {$center_x + [lindex $sink 2]}]
-            set center_y [expr {$center_y + [lindex $sink 3]}]
+        set index 0
+        while {[$block findInst "${name}_split_$index"] ne "NULL" || [$block findNet "${name}_split_${index}_net"] ne "NULL"} {
+            incr index
         }
-        set buffer [odb::dbInst_create $block $master "${name}_split"]
-        set split_net [odb::dbNet_create $block "${name}_split_net"]
+        set split_name "${name}_split_$index"
+        set buffer [odb::dbInst_create $block $master $split_name]
+        set split_net [odb::dbNet_create $block "${split_name}_net"]
         $split_net setSigType CLOCK
         [$buffer findITerm A] connect $input_net
         [$buffer findITerm X] connect $split_net
@@ -159,9 +160,9 @@ proc split_slow_clock_drivers {limit} {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect $split_net
         }
-        $buffer setLocation [expr {round($center_x / [llength $far])}] [expr {round($center_y / [llength $far])}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts [format "Clock driver %s: slew %.3f ns, %d of %d sinks moved to %s" $name $slew [llength $far] [llength $sinks] "${name}_split"]
+        puts [format "Clock driver %s: slew %.3f ns, %d of %d sinks moved to %s" $name $slew [llength $far] [llength $sinks] $split_name]
         incr added
     }
     puts "Clock drivers split for slew: $added"
