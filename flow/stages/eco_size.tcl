@@ -116,7 +116,7 @@ if {$mode eq "func" && $clock_round} {
     source [file join $stage_dir sram_clocks.tcl]
     buffer_slow_sram_clocks $sram_clock_buffer [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
     upsize_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}] 3
-    split_slow_clock_drivers [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
+    buffer_slow_register_clocks sg13g2_buf_4 [expr {$sram_clock_slew_limit * (1.0 - $electrical_margin / 100.0)}]
 }
 if {$mode eq "func"} {
     free_test_controls

@@ -95,22 +95,27 @@ proc upsize_slow_clock_drivers {limit rounds} {
     return $total
 }
 
-# Give a far group of registers a buffer of its own where the largest clock buffer still drives
-# them with too much slew
+# Give each register clock pin that its size-16 clock buffer still reaches with too much slew a
+# buffer of its own beside it
 # On the run of commit 22aea17 the settle pass left five size-16 clock buffers over the slew bar at
-# slow (up to 0.216 ns at u_shot_output.gate.gate_clone_3_drive_0), whose registers lie far apart.
-# The half of such a buffer's loads farthest from it moves to a new sg13g2_buf_8 beside it, fed from
-# the same net, so that the loads keep their depth in the tree and each buffer drives half the wire.
-# Placed at the far loads' centre instead, on the run of commit 528ec33, the new buffer gave a gate
-# copy's weak sg13g2_slgcp_1 a long wire (1.03 ns to its output, and -0.59 ns of hold at slow). A
-# buffer whose input net already has the fanout limit's eight loads is left, with a message. Returns
-# the count of new buffers.
-proc split_slow_clock_drivers {limit} {
+# slow, among them u_shot_output.gate.gate_clone_3_drive_0, whose far register
+# u_shot_output.write_pointer[0] read 168.9 ps at typical in sign-off. Splitting such a buffer's loads
+# with a sibling buffer (commits 528ec33 and 69bf12b) loaded the gate copy's weak output and made the
+# pin worse (224.9 ps). A buffer beside the pin, fed from the same net, gives the pin a short wire, as
+# for the SRAM clock pins above; it delays that one register by the buffer. Returns the count.
+proc buffer_slow_register_clocks {buffer_master limit} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
-    set drivers [dict create]
+    set master [[ord::get_db] findMaster $buffer_master]
+    if {$master eq "NULL"} {
+        utl::error FLW 136 "Missing master $buffer_master."
+    }
+    set slow {}
     foreach clock {clk_core clk_reg} {
         foreach pin [all_registers -clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+                continue
+            }
             set slew [get_property $pin slew_max]
             if {![string is double -strict $slew]} {
                 utl::error FLW 134 "No slew at [get_full_name $pin]."
@@ -118,55 +123,38 @@ proc split_slow_clock_drivers {limit} {
             if {$slew <= $limit} {
                 continue
             }
-            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_16"} {
-                    dict set drivers [[$iterm getInst] getName] $slew
+            set iterm [sta::sta_to_db_pin $pin]
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+                    lappend slow [list $iterm $slew]
                 }
             }
         }
     }
-    set added 0
-    dict for {name slew} $drivers {
-        set inst [$block findInst $name]
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm X] getNet]
-        if {[llength [$input_net getITerms]] - 1 >= 8} {
-            puts [format "Clock driver %s: slew %.3f ns, its input net has eight loads, not split" $name $slew]
-            continue
+    set buffers 0
+    foreach entry $slow {
+        lassign $entry iterm slew
+        set net [$iterm getNet]
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set name "[$inst getName]_[[$iterm getMTerm] getName]_slew"
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffered [odb::dbNet_create $block "${name}_net"]
+        if {$buffer eq "NULL" || $buffered eq "NULL"} {
+            utl::error FLW 137 "Cannot add the clock pin buffer $name."
         }
-        lassign [$inst getLocation] x y
-        set sinks {}
-        foreach iterm [$output_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found sink_x sink_y
-                lappend sinks [list $iterm [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
-            }
-        }
-        if {[llength $sinks] < 2} {
-            continue
-        }
-        set far [lrange [lsort -real -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-        set index 0
-        while {[$block findInst "${name}_split_$index"] ne "NULL" || [$block findNet "${name}_split_${index}_net"] ne "NULL"} {
-            incr index
-        }
-        set split_name "${name}_split_$index"
-        set buffer [odb::dbInst_create $block $master $split_name]
-        set split_net [odb::dbNet_create $block "${split_name}_net"]
-        $split_net setSigType CLOCK
-        [$buffer findITerm A] connect $input_net
-        [$buffer findITerm X] connect $split_net
-        foreach sink $far {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $split_net
-        }
-        $buffer setLocation $x $y
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        $iterm disconnect
+        $iterm connect $buffered
+        $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
-        puts [format "Clock driver %s: slew %.3f ns, %d of %d sinks moved to %s" $name $slew [llength $far] [llength $sinks] $split_name]
-        incr added
+        puts [format "Register clock pin %s/%s: slew %.3f ns, buffered" [$inst getName] [[$iterm getMTerm] getName] $slew]
+        incr buffers
     }
-    puts "Clock drivers split for slew: $added"
-    return $added
+    puts "Register clock pins buffered for slew: $buffers"
+    return $buffers
 }
 
 # Upsize the drivers that exceed their capacitance limit on the routed extraction
