@@ -307,6 +307,6 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Review, by a reviewer not part of it, of the routed clock trim before it landed (commits 7de09cb to 5bdf0e1): the trim raised every early register and cost 0.4 to 0.7 ns of setup before repair in its trials, and the chosen setting's setup and hold were not read; every net of a resized buffer is rerouted and the settle pass trimmed again with a new goal, so the final tree is never the one timed; ``clk_reg``'s stand-in and its drive could both become delay cells, a chain after the tree; a buffer could flip between two sizes; trunk buffers down to ``buf_2`` and drive buffers up to ``buf_16`` left the tree stage's ranges, with internal slew and clock power unread; the record and plan spoke of results that no run had made; the slew repair takes leaves to ``buf_16`` against the plan's size 8; stages 13 and 14 lacked the common inputs, and a clock without registers stopped with a Tcl error.
      - serious
      - The cause of the northern lateness is taken first: the closing pass routes the whole clock tree again with every other net's wires in place (``flow/stages/clock_route.tcl``), which ran the detoured trunk nets straight, and trims after that on its extraction. The settle pass repairs without trimming. Only the stand-in takes delay cells; each buffer moves one way only, and a step that takes a branch past the ceiling is undone; trunk and drive buffers keep the tree stage's ranges. Plan and record say which figures come from scratch sessions and which from the run; the plan states that the slew repair may reach size 16; the stages list the common inputs, and an empty register list stops with FLW 133.
-     - open: in scratch sessions on the first run's database the clock route alone read 1.786 to 2.781 ns and the trim 1.967 to 2.644 ns at slow, so the 2.0 ns insertion bar and the 0.300 ns skew bar are still missed; the run of commit 22aea17 gives the signed-off figures, clock power and slews (``runs/signoff.rst``)
+     - partly fixed: the run of commit 03818a6 passes sign-off's slack, clocks and electrical checks in both revisions, and the project's clock check reads clock-pin slew 0.120 ns and ``clk_reg`` skew 0.073 ns within their bars; ``clk_core`` 1.879 to 2.647 ns and skew 0.769 ns still miss the 2.0 ns and 0.300 ns bars (listed in ``signoff/pending``). The split of slow clock buffers tried in commits 528ec33 and 69bf12b loaded the gate copies' outputs and was replaced by a buffer beside each slow register clock pin (``runs/signoff.rst``)
      - ``runs/clock_tree.rst``, ``runs/signoff.rst``, ``make clock-check``.
 

@@ -148,7 +148,7 @@ budget.
      - Released well before shifting starts
 
 The budgets count from the mean clock arrival at the block's registers. That
-arrival is large: in the run of revision A of commit fa3c64c
+arrival was large in release 1.0: in the run of revision A of commit fa3c64c
 (``runs/closing_pass.rst``) the ``clk_core`` registers' clocks arrive 3.834
 to 4.109 ns after the port at slow (mean 3.968 ns, the project's clock check on
 the routed database), and the ``clk_reg`` registers' 3.974 to 4.101 ns. The Liberty views carry these
@@ -156,11 +156,14 @@ latencies in their arcs, so the chip's tree should take the block's clock
 ports early by about that much when it balances the block against its
 neighbours.
 
-Release 1.1, which is not yet signed off, rebuilds the clock tree. Each
-clock port drives one root buffer beside its pin, so the chip's tree sees a
-single input. The views written by its first run (revision A of commit
-d7b4415, not committed) give these figures, and the final ones will come
-with the release:
+Release 1.1 rebuilds the clock tree. Each clock port drives one root buffer
+beside its pin, so the chip's tree sees a single input. The views of revision
+A under ``views/rev_a``, written by the run of commit 03818a6 (each corner's
+view from a session with that corner alone), give these figures; revision
+B's views carry the same clock ports. The project's clock check on the same
+routed database reads the ``clk_core`` registers at 1.9 to 2.7 ns at slow
+(``runs/signoff.rst``), so the chip's tree should take the ports early by
+about 2.2 ns rather than release 1.0's 4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -173,33 +176,33 @@ with the release:
      - Release 1.0 pin capacitance (pF)
    * - ``clk_core``
      - slow
-     - 0.0274
-     - 1.176 to 3.062
+     - 0.0295
+     - 1.416 to 2.447
      - 0.3169
    * - ``clk_core``
      - typical
-     - 0.0273
-     - 0.778 to 2.197
+     - 0.0292
+     - 0.911 to 1.685
      - 0.2864
    * - ``clk_core``
      - fast
-     - 0.0274
-     - 0.548 to 1.660
+     - 0.0291
+     - 0.603 to 1.230
      - 0.2561
    * - ``clk_reg``
      - slow
-     - 0.0189
-     - 1.822 to 2.343
+     - 0.0146
+     - 2.218 to 2.400
      - 0.0585
    * - ``clk_reg``
      - typical
-     - 0.0171
-     - 1.127 to 1.456
+     - 0.0133
+     - 1.356 to 1.476
      - 0.0533
    * - ``clk_reg``
      - fast
-     - 0.0153
-     - 0.747 to 0.954
+     - 0.0120
+     - 0.898 to 0.980
      - 0.0481
 
 The upstream must hold ``vertex_valid`` and ``vertex_data`` until the

@@ -335,5 +335,7 @@ With the trunk routed straight, the latest registers (2.56 to 2.64 ns) hang
 on three leaves of ``u_active_edge_updater``'s gate copies 32 and 34, whose
 ``buf_8`` leaf takes 0.33 to 0.36 ns to drive its wire. The clock route and
 the trim were not timed for setup and hold in these sessions; the closing
-and settle passes repair both. The results of the run of commit 22aea17 are
-in ``runs/signoff.rst``.
+and settle passes repair both. The results of the runs of commits 22aea17
+and 03818a6 are in ``runs/signoff.rst``; on the final database of the latter
+the project's clock check reads ``clk_core`` at 1.879 to 2.647 ns (skew
+0.769 ns) and ``clk_reg`` at 2.422 to 2.495 ns.

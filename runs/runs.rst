@@ -523,3 +523,33 @@ diagnosis and the fix.
      - 0 router
      - -
      - signoff.rst (clock check: 1.694 to 3.290 ns, skew 1.596 ns)
+   * - the same, flow at 1439943 (routed trim on the routed ECO's wires, settle pass trimming again), stopped in sign-off
+     - 2620013
+     - sign-off of revision A, checks that ended
+     - -0.111
+     - -
+     - -0.012 (fast)
+     - 0
+     - 0 router
+     - -
+     - clock_tree.rst (closing route read 1.864 to 2.884 ns)
+   * - the same, flow at 22aea17 (clock tree routed again, then trimmed)
+     - 2620013
+     - sign-off of revision A
+     - +0.004
+     - -
+     - +0.031 (fast)
+     - 0
+     - 0 router
+     - 0.932
+     - signoff.rst (clock check: 1.912 to 2.628 ns, skew 0.716 ns)
+   * - the same, flow at 69bf12b (slow clock buffers split), stopped in sign-off
+     - 2620013
+     - sign-off of revision A, checks that ended
+     - -0.034
+     - -
+     - -0.055 (fast)
+     - 0
+     - 0 router
+     - -
+     - signoff.rst (clock check: 1.917 to 2.682 ns, skew 0.765 ns)

@@ -41,82 +41,82 @@ since the testbench is locked at release 1.0.
 
 ## Status
 
-Release 1.0 is signed off, and release 1.1 is in work. The RTL and flow at
-the head of the repository are release 1.1's and are not signed off, while
-the views under [views/](views/) and the layout pictures are still release
-1.0's. Release 1.1's first layout run reached both revisions' sign-off,
-which fails, and no release run of release 1.1 has been made. The run's flow is that of commit ccdce93; the
-head's tree stage differs only by commit 5f5fa9e, which wrote a
-byte-identical tree-stage database on the same placed database.
+Release 1.0 is signed off. Release 1.1's layout run of commit 03818a6
+passes every sign-off check of both revisions; its views, record and layout
+pictures are committed here, and its release runs are given under Release
+1.1 below ({RELEASE_STATE}). The project's clock check still misses its
+insertion-delay and skew bars, which stand in `signoff/pending` with their
+three attempts, as does the setup and hold margin of release 1.0
+(+0.033 ns), which the run misses by 11 and 2 ps.
 
-### Release 1.1, in work
+### Release 1.1
 
-Release 1.1 rebuilds the clock network for power and insertion delay. What
-landed:
+Release 1.1 rebuilds the clock network for power and insertion delay.
 
-- A record of release 1.0's clock network ([runs/clock_power.rst](runs/clock_power.rst)),
-  from a rebuild of commit bd7fd65 and sign-off's power check on it (58.56 of
-  105.09 mW in 7,129 clock cells: 26.2 mW in leaf buffers, 19.0 mW in root
-  and trunk buffers, 10.9 mW in balance chains), with
+- A record of release 1.0's clock network ([runs/clock_power.rst](runs/clock_power.rst)):
+  58.56 of 105.09 mW in 7,129 clock cells (26.2 mW in leaf buffers, 19.0 mW
+  in root and trunk buffers, 10.9 mW in balance chains), with
   `scripts/clock_census.tcl` and `scripts/clock_power.py`.
 - One clock gate per register (commit 2620013): every register FIFO's entry
   and head gates take the ungated clock and the AND of the unit's enable and
-  their own. Sign-off's `equiv` proves the new netlist equal to release 1.0's
-  in every register's next state and clock, and the locked bench passes
-  (16 of 16), as do `make xprop` and `make scan-check`.
-- A new tree stage (`flow/stages/cts.tcl`, [runs/clock_tree.rst](runs/clock_tree.rst)):
-  a root buffer beside each clock port, an own trunk in levels of four that
-  puts every gate copy at the same depth, a drive buffer and `sg13g2_buf_4`
-  leaves of at most eight registers below each gate copy or gate stand-in, a
-  trim by drive strength, and no balance chains. The tree builder is no
-  longer called, and the routed ECO's balance rounds are off.
-- The project's clock check with release 1.1's bars (`clk_core` insertion at
-  most 2.0 ns in `func`, and no more than two single-load buffers in a row).
-  It fails release 1.0's final database on both (4.109 ns, a run of 23).
-- Review rows 41 to 45 and the plan's clock section.
-- Make's thread counts default to 8, the count of every recorded run.
+  their own. `equiv` proves the netlist equal to release 1.0's in every
+  register's next state and clock.
+- A new tree stage ([runs/clock_tree.rst](runs/clock_tree.rst)): a root
+  buffer beside each clock port, an own trunk in levels of four, a drive
+  buffer and `sg13g2_buf_4` leaves of at most eight registers below each gate
+  copy or stand-in, a trim by drive strength, and no balance chains.
+- After the routed ECO, the closing pass routes the whole clock tree again
+  with every other net's wires in place (`flow/stages/clock_route.tcl`): the
+  block's global route had taken the trunk's northern nets round the SRAM
+  rows (0.52 ns of wire against 0.06 ns to the south), and rerouted alone
+  they run straight. It then trims the tree's buffers by drive strength on
+  that route's extraction (`flow/stages/clock_route_trim.tcl`), gives
+  `clk_reg`'s stand-in a delay cell, upsizes slow clock drivers, buffers the
+  few register clock pins that a size-16 buffer still reaches with too much
+  slew, and steps drivers over their capacitance limit to the next size. A
+  settle pass repairs once more on the extraction of the closing pass's own
+  route, without trimming again (review row 46, reviewed by a reviewer not
+  part of the change).
+- The project's clock check with release 1.1's bars; review rows 41 to 46;
+  the plan's clock section; Make's thread counts default to 8.
 
-At the tree stage of the run of commit d7b4415 (calibrated placement
-estimates, slow), `clk_core` reaches its registers at 2.291 to 2.673 ns
-(release 1.0: 3.675 to 3.888 ns on the same estimates), with at most two
-single-load buffers in a row. The project's clock check fails there on
-insertion (2.673 ns against 2.0 ns), on skew (0.382 ns for `clk_core`,
-0.626 ns for `clk_reg`, against 0.300 ns) and on clock-pin slew (0.240 ns
-against 0.150 ns, which the closing pass now repairs by upsizing). The tree
-stage's default-activity estimate of clock power fell from 67.2 mW (release
-1.0) to about 27 mW. The run's stages after the tree are in
-[runs/signoff.rst](runs/signoff.rst).
+The run of commit 03818a6 is a worktree whose build folder up to the routed
+ECO's last pass was copied from the first release 1.1 run (commit d7b4415,
+flow at ccdce93), with the worktree's files dated before it and the changed
+flow files after it, so that `make -j2 signoff SIGNOFF_FLAGS=--record`
+rebuilt from the clock route on; the earlier stages' inputs differ from
+03818a6's only by two refactors shown to write a byte-identical tree-stage
+database ([runs/signoff.rst](runs/signoff.rst)). It is not a rebuild from
+an empty `build/`, which takes about five hours on this machine.
 
-That run (worktree of commit e2143d5 with an empty `build/`, moved to
-commits d7b4415 and ccdce93 before the stages each changes, `make -j2
-signoff`) routed with no overflow, no router marker and no antenna
-violation. On its final database before the routed ECO the project's clock
-check reads `clk_core` at 1.693 to 3.560 ns (mean 2.271 ns; release 1.0 read
-2.902 to 4.151 ns at the same point), skew 1.866 ns and clock-pin slew
-0.759 ns, with no run of single-load buffers above two. The late half of the
-registers sit below clock nets that the router took round the SRAM rows,
-which the detour pass at global route leaves alone since they are clock
-nets, and the flow no longer has a routed balance step. The routed ECO and
-the closing pass (which now upsizes 40 clock buffers for slew) brought
-revision A's final database to `clk_core` 1.694 to 3.290 ns (mean 2.262 ns),
-skew 1.596 ns, clock-pin slew 0.253 ns and `clk_reg` skew 0.547 ns, with
-setup -0.288 ns at one endpoint and hold +0.018 ns at fast on the flow's
-extraction.
+Verdicts:
 
-Revision A's sign-off in that run: `SIGNOFF FAIL fracture_engine (not signed
-off): 26 passed; failed: slack, clocks, electrical, rebuilt, record; not
-applicable: lock, frozen, levels`. Its `clock_power_mw` is 20.741 mW against
-the goal of 29 mW (release 1.0: 58.558 mW), and the block draws 67.31 mW
-(105.09 mW). The `clk_core` port now loads the chip's tree with 27 fF in the
-run's views (317 fF before). It misses setup by 0.288 ns at one endpoint,
-port-register skew (0.655 ns against 0.5 ns), clock-pin slew at typical
-(201 ps against 150 ps at two pins) and one capacitance limit, and its views
-and record are not committed, since the release is not signed off. Revision
-B was built on it (`check_revb` PASS, 9 of 53,197 cells moved): `SIGNOFF FAIL
-fracture_engine_revb (not signed off): 27 passed; failed: clocks,
-electrical, rebuilt, record`, with setup +0.024 ns and the same clock and
-capacitance misses. Everything else passed, DRC and LVS
-included ([runs/signoff.rst](runs/signoff.rst)).
+- `make signoff`, revision A (run of commit 03818a6): `SIGNOFF FAIL
+  fracture_engine (not signed off): 29 passed; failed: record; open:
+  rebuilt; not applicable: lock, frozen, levels`. `record` failed only on
+  its pending row, under which nothing failed (the run wrote its figures to
+  `runs/signoff.csv`), and `rebuilt` only on release 1.0's views, which
+  were committed from this run afterwards; slack (39 of 39), clocks (13 of
+  13), electrical (19 of 19), DRC, LVS, equivalence and the bench pass.
+{B_MAKE}
+{RELEASES}
+
+| Figure, revision A unless marked | Release 1.0 | Release 1.1 (run of 03818a6) |
+|---|---|---|
+| `clock_power_mw` (goal 29 mW) | 58.558 | 22.103 (B: {B_CLOCK_POWER}) |
+| `power_mw` | 105.094 | 68.71 |
+| `clk_core` insertion at slow, project's check (bar 2.0 ns) | 3.834 to 4.109 ns | 1.879 to 2.647 ns (mean 2.156) |
+| `clk_core` skew at slow, project's check (bar 0.300 ns) | 0.275 ns | 0.769 ns |
+| `clk_reg` skew at slow | - | 0.073 ns |
+| Clock-pin slew, project's check at slow (bar 0.150 ns) | 0.131 ns | 0.120 ns |
+| Single-load buffers in a row (bar 2) | 23 | 2 |
+| `clk_core` pin capacitance, slow view | 317 fF | 29.5 fF |
+| Setup at slow, A and B | +0.033, +0.033 ns | +0.022, {B_SETUP} ns |
+| Hold at fast, A and B | +0.033, +0.033 ns | +0.031, {B_HOLD} ns |
+| Clock-pin slew at typical (sign-off, bar 150 ps) | 88 ps | 78 ps |
+| Port-register skew at slow (sign-off, bar 0.5 ns) | 0.099 ns | 0.234 ns |
+| Placed cells | 58,276 | 53,224 |
+| Revision B's cells moved | 0 | 0 of 53,224 |
 
 ### Release 1.0
 
@@ -224,30 +224,18 @@ Open:
   4.109 ns), set by the balance chains and the branches behind two clock
   gates in series; the integration notes give it to the chip's tree.
   Release 1.1 addresses it, and its own open items follow.
-- Release 1.1: the first run's `make signoff` fails for both revisions
-  (setup -0.288 ns at one endpoint in revision A, port-register skew,
-  clock-pin slew at typical, one capacitance limit; hold +0.018 ns at fast,
-  below release 1.0's +0.033 ns), each listed in `signoff/pending`. A
-  passing `make signoff` from a clean checkout, `--release` on both
-  revisions, the committed views, the record and new layout pictures are
-  still to come; the integration notes give the first run's clock figures,
-  marked as not signed off.
-- Release 1.1: the project's clock check fails, and stands in
-  `signoff/pending`. At the tree stage it reads `clk_core` insertion delay
-  2.673 ns against 2.0 ns, skew 0.382 ns for `clk_core` and 0.626 ns for
-  `clk_reg`, and clock-pin slew 0.240 ns (which the closing pass now
-  repairs); on revision A's final database, 3.290 ns, skew 1.596 ns and
-  slew 0.253 ns, from clock nets that the router takes round the SRAM
-  rows. The detour pass at global route leaves clock nets alone, and the
-  flow no longer has a routed balance step. Three trees were tried for insertion delay
-  and skew (the tree builder's trunk, its trunk with shorter buffer spacing,
-  and the own trunk with the trim; [runs/clock_tree.rst](runs/clock_tree.rst)).
-  The root's millimetre of wire to the centre and the centre's four long
-  branches take about 0.8 ns, and the single-strength `sg13g2_slgcp_1` gate
-  about 0.4 ns. `clk_reg`'s spread comes from its gate stand-in's
-  `sg13g2_buf_1`, about 0.3 ns faster than the gate it stands in for; a delay
-  cell as the stand-in read 0.335 ns (`clk_core`) and 0.41 ns (`clk_reg`) at
-  the tree stage and is not yet in the flow.
+- Release 1.1: the project's clock check misses its insertion-delay bar
+  (`clk_core` up to 2.647 ns against 2.0 ns) and its skew bar (0.769 ns
+  against 0.300 ns) after three attempts (the tree builder's trunk, the own
+  trunk with a trim at the tree stage, and the clock route and trim on the
+  routed database; [runs/clock_tree.rst](runs/clock_tree.rst)). About
+  0.55 ns lies between the port and the trunk's first level, 0.2 to 0.4 ns
+  in the single-strength `sg13g2_slgcp_1` gate copies, and the latest
+  registers hang on long leaf wires of two gate copies of the active-edge
+  updater. Listed in `signoff/pending`.
+- Release 1.1: setup +0.022 ns and hold +0.031 ns at sign-off in revision A,
+  against the target of release 1.0's +0.033 ns (listed in
+  `signoff/pending`).
 
 Known weaknesses, listed and not yet mended:
 
@@ -275,11 +263,13 @@ Known weaknesses, listed and not yet mended:
   ECO stages repeat the lock, legalize and reroute block (`eco_fix.tcl`,
   `eco_size.tcl`) and the antenna loop (`eco_route.tcl`,
   `detail_route.tcl`) (the `duplicates` tool's report). Release 1.1 adds
-  three: the trim's walk over register clock arrivals repeats the balance
-  pass's (`clock_trim.tcl`, `clock_balance.tcl`), and the clock census
-  repeats the clock check's loading of views and extraction
-  (`scripts/clock_census.tcl`, `scripts/clock_tree_check.tcl`,
-  `post_load.tcl`).
+  more: the trims' walk over register clock arrivals repeats the balance
+  pass's by shape (`clock_trim.tcl`, `clock_balance.tcl`), the register
+  clock pin buffer repeats the SRAM clock pin buffer
+  (`sram_clocks.tcl`), the closing and settle stages repeat each other's
+  make rules, and the clock census repeats the clock check's loading of
+  views and extraction (`scripts/clock_census.tcl`,
+  `scripts/clock_tree_check.tcl`, `post_load.tcl`).
 - Setup repair on the routed database sizes cells only. With the global
   router's callbacks live, pin swaps, buffer removal and sizing each stopped
   OpenROAD with signal 11 until an incremental route was opened, and setup
@@ -294,6 +284,16 @@ Known weaknesses, listed and not yet mended:
   a time toward the median, greedily and without regard to the buffer above:
   it can step a leaf down to `sg13g2_buf_2` where eight registers then see
   too much slew, which the closing pass repairs afterwards.
+- The block's global route takes clock nets round the SRAM rows, and only
+  the closing pass's second route of the whole clock tree, with the other
+  nets in place, runs them straight; that rests on the router's behaviour
+  on this database, not on a rule given to it. The routed trim's goal (0.8
+  of the way up the arrivals) raises the early registers, and the register
+  clock pins that it buffers for slew (13 and 2 in the run of 03818a6) come
+  later than their neighbours.
+- The flow's extraction and sign-off's still differ by up to about 0.1 ns on
+  hold at fast after a reroute of clock nets: the run of commit 69bf12b read
+  +0.03 ns in the flow and -0.055 ns in sign-off at one scan input.
 - The global route stage's setup repair stopped improving on one scan path
   (`u_vertex_loader.check_reserved` `SCD`, -0.337 ns) for about 500
   iterations on the run of commit d7b4415, which made the stage take 83
@@ -306,12 +306,12 @@ Known weaknesses, listed and not yet mended:
 
 ## Targets and results
 
-These are release 1.0's figures. Revision A and B columns are the sign-off
+These are release 1.0's figures; release 1.1's are under Release 1.1 above
+and in `runs/signoff.csv`. Revision A and B columns are the sign-off
 figures of the run of commit fa3c64c (release runs at 979bafa, b91890b and
 3dcef7f); the placed figure is the same run's stage after the tree and its
 repair. The last three rows are release 1.1's targets, read on release 1.0's
 rebuilt final database (commit bd7fd65, [runs/clock_power.rst](runs/clock_power.rst)).
-Release 1.1 has no sign-off figures yet.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
