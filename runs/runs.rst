@@ -553,3 +553,13 @@ diagnosis and the fix.
      - 0 router
      - -
      - signoff.rst (clock check: 1.917 to 2.682 ns, skew 0.765 ns)
+   * - the same, flow at 03818a6 (register clock pins buffered for slew in place of the split)
+     - 2620013
+     - sign-off of revision A (all checks but the stale record row pass); release run of revision A at 021fd23 passes
+     - +0.022
+     - -
+     - +0.031 (fast)
+     - 0
+     - 0 router, DRC pass
+     - 0.932
+     - signoff.rst (clock check: 1.879 to 2.647 ns, skew 0.769 ns)

@@ -98,12 +98,26 @@ Verdicts:
   `runs/signoff.csv`), and `rebuilt` only on release 1.0's views, which
   were committed from this run afterwards; slack (39 of 39), clocks (13 of
   13), electrical (19 of 19), DRC, LVS, equivalence and the bench pass.
-{B_MAKE}
-{RELEASES}
+- `make signoff`, revision B (built by its ECO on that revision A,
+  `check_revb` PASS, 0 of 53,224 cells moved): `SIGNOFF FAIL
+  fracture_engine_revb (not signed off): 28 passed; failed: rtl, record;
+  open: rebuilt; not applicable: lock, levels, faults`. `record` and
+  `rebuilt` as for revision A. `rtl` read 976 of 7,879 registers' next
+  states and 10 SRAM clock inputs as differing from the RTL, after 2,534 s
+  on a machine loaded with revision A's release run and a CI run (744 s for
+  revision A's passing `rtl`), while `equiv` proved the same netlist equal
+  to the synthesised netlist in every output, register and SRAM input, and
+  revision A's `rtl` proved that netlist's twin, with the same cells, equal
+  to the RTL. Slack, clocks and electrical pass as in revision A.
+- `--release`, revision A, at commit 021fd23 (views, record and pending
+  rows of this run committed; `build/` pointed at the run's build folder):
+  `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels`
+  (`lock`, `rebuilt` 7 of 7, `record` pass).
+{B_RELEASE}
 
 | Figure, revision A unless marked | Release 1.0 | Release 1.1 (run of 03818a6) |
 |---|---|---|
-| `clock_power_mw` (goal 29 mW) | 58.558 | 22.103 (B: {B_CLOCK_POWER}) |
+| `clock_power_mw` (goal 29 mW) | 58.558 | 22.103 (B: 22.103) |
 | `power_mw` | 105.094 | 68.71 |
 | `clk_core` insertion at slow, project's check (bar 2.0 ns) | 3.834 to 4.109 ns | 1.879 to 2.647 ns (mean 2.156) |
 | `clk_core` skew at slow, project's check (bar 0.300 ns) | 0.275 ns | 0.769 ns |
@@ -111,8 +125,8 @@ Verdicts:
 | Clock-pin slew, project's check at slow (bar 0.150 ns) | 0.131 ns | 0.120 ns |
 | Single-load buffers in a row (bar 2) | 23 | 2 |
 | `clk_core` pin capacitance, slow view | 317 fF | 29.5 fF |
-| Setup at slow, A and B | +0.033, +0.033 ns | +0.022, {B_SETUP} ns |
-| Hold at fast, A and B | +0.033, +0.033 ns | +0.031, {B_HOLD} ns |
+| Setup at slow, A and B | +0.033, +0.033 ns | +0.022, +0.022 ns |
+| Hold at fast, A and B | +0.033, +0.033 ns | +0.031, +0.031 ns |
 | Clock-pin slew at typical (sign-off, bar 150 ps) | 88 ps | 78 ps |
 | Port-register skew at slow (sign-off, bar 0.5 ns) | 0.099 ns | 0.234 ns |
 | Placed cells | 58,276 | 53,224 |
