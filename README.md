@@ -26,7 +26,7 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 | Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
 |---|---|---|---|
 | 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
-| 1.1 | in work | not run; the first run's `make signoff` (commit d7b4415, flow at ccdce93) gave `SIGNOFF FAIL fracture_engine (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt, record` and `SIGNOFF FAIL fracture_engine_revb (not signed off): 27 passed; failed: clocks, electrical, rebuilt, record` | The clock network rebuilt for power and insertion delay (one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains): clock power 20.7 mW from 58.6 mW |
+| 1.1 | 021fd23 (A), 08c87d0 (B); layout run of 03818a6 | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The clock network rebuilt for power and insertion delay: one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains, and the clock tree routed again and trimmed on the routed database. Clock power 22.1 mW from 58.6 mW, `clk_core` insertion 1.879 to 2.647 ns from 3.834 to 4.109 ns; the clock check's insertion and skew bars and the +0.033 ns margin are still missed (listed) |
 
 A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
 empty `build/` (`make -j2 signoff POST_THREADS=8 PNR_THREADS=8
@@ -41,10 +41,10 @@ since the testbench is locked at release 1.0.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1's layout run of commit 03818a6
-passes every sign-off check of both revisions; its views, record and layout
-pictures are committed here, and its release runs are given under Release
-1.1 below ({RELEASE_STATE}). The project's clock check still misses its
+Release 1.0 and release 1.1 are signed off. Release 1.1's layout run of
+commit 03818a6 passes every sign-off check of both revisions; its views,
+record and layout pictures are committed here, and its release runs are
+given under Release 1.1 below (both pass: `SIGNOFF PASS` for revision A at commit 021fd23 and for revision B at commit 08c87d0). The project's clock check still misses its
 insertion-delay and skew bars, which stand in `signoff/pending` with their
 three attempts, as does the setup and hold margin of release 1.0
 (+0.033 ns), which the run misses by 11 and 2 ps.
@@ -113,7 +113,9 @@ Verdicts:
   rows of this run committed; `build/` pointed at the run's build folder):
   `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels`
   (`lock`, `rebuilt` 7 of 7, `record` pass).
-{B_RELEASE}
+- `--release`, revision B, at commit 08c87d0: `SIGNOFF PASS
+  fracture_engine_revb: 32 passed; not applicable: levels, faults`
+  (`rtl` 7 of 7 in 638 s, `lock`, `rebuilt` 7 of 7, `record` pass).
 
 | Figure, revision A unless marked | Release 1.0 | Release 1.1 (run of 03818a6) |
 |---|---|---|
@@ -305,6 +307,10 @@ Known weaknesses, listed and not yet mended:
   of the way up the arrivals) raises the early registers, and the register
   clock pins that it buffers for slew (13 and 2 in the run of 03818a6) come
   later than their neighbours.
+- The front end's unit test gives each simulation 25 s: a CI run of commit
+  021fd23 on this machine while two sign-off runs were going stopped there
+  (the `stress` run timed out); the same test passed in the CI runs of
+  commit 69bf12b and, on a quieter machine, of later commits.
 - The flow's extraction and sign-off's still differ by up to about 0.1 ns on
   hold at fast after a reroute of clock nets: the run of commit 69bf12b read
   +0.03 ns in the flow and -0.055 ns in sign-off at one scan input.
