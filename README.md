@@ -310,7 +310,8 @@ Known weaknesses, listed and not yet mended:
 - The front end's unit test gives each simulation 25 s: a CI run of commit
   021fd23 on this machine while two sign-off runs were going stopped there
   (the `stress` run timed out); the same test passed in the CI runs of
-  commit 69bf12b and, on a quieter machine, of later commits.
+  commit 69bf12b and of commit 021fd23 itself, run again once one of the
+  sign-off runs had ended (1,731 s).
 - The flow's extraction and sign-off's still differ by up to about 0.1 ns on
   hold at fast after a reroute of clock nets: the run of commit 69bf12b read
   +0.03 ns in the flow and -0.055 ns in sign-off at one scan input.
