@@ -249,6 +249,11 @@ Open:
   in the single-strength `sg13g2_slgcp_1` gate copies, and the latest
   registers hang on long leaf wires of two gate copies of the active-edge
   updater. Listed in `signoff/pending`.
+- Release 1.1: no `make signoff` from an empty `build/` has been run at its
+  head. The run of commit 03818a6 rebuilt from the clock route on, on the
+  first run's earlier stages, and its own `make signoff` verdicts are FAIL on
+  a stale pending row and, in revision B, on an `rtl` proof that a loaded
+  machine did not complete (passed in the release run).
 - Release 1.1: setup +0.022 ns and hold +0.031 ns at sign-off in revision A,
   against the target of release 1.0's +0.033 ns (listed in
   `signoff/pending`).
