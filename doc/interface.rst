@@ -122,6 +122,9 @@ Ports
      - shift
      - Scan chain outputs, tied low in the RTL until the chains are stitched
 
+Either clock may run below its rated frequency. The bounds in ``clk_reg``
+cycles hold at 135 and 33 MHz.
+
 ``LANES`` (1 to 3, set to 1) is the only parameter. It changes the ``ID``
 register and the number of lanes that the shots are spread over.
 
@@ -133,7 +136,8 @@ in which valid and ready are both high. Once valid is high, it stays high and
 the data stays stable until the transfer. The block obeys this on the shot
 port, and the upstream must obey it on the vertex port. The outcome when
 ``vertex_valid`` falls or ``vertex_data`` changes without a transfer is
-undefined.
+undefined. While ``rst_core_n`` is low, and until ``vertex_ready`` rises after
+it, the upstream may change or drop ``vertex_valid`` and ``vertex_data``.
 
 Vertex records
 ~~~~~~~~~~~~~~
@@ -237,8 +241,9 @@ interleave too. You can check a port sequence against the model with
 Each trapezoid is cut with exactly one limits pair, the one held in
 ``LIMITS`` in the cycle in which its lane pops it from the lane queue
 (``pop_valid`` and ``pop_ready`` both high). A lane pops ahead of its cutter,
-and up to about 13 trapezoids per lane can be popped and not yet cut. These
-keep the pair that they were popped with, so a ``LIMITS`` write reaches only
+and at most 13 trapezoids per lane can be popped and not yet taken by the
+cutter. These keep the pair that they were popped with, so a ``LIMITS``
+write reaches only
 the trapezoids popped after it. To change the limits between two polygons
 with certainty, wait for ``STATUS`` busy 0 before the write.
 
@@ -253,17 +258,21 @@ An access is a four-phase handshake on ``clk_reg``.
    a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. You drop ``reg_req``.
 4. The block drops ``reg_ack``. You may raise ``reg_req`` for the next access
-   in the cycle after ``reg_ack`` is seen low.
+   right after the ``clk_reg`` edge at which you sample ``reg_ack`` low.
 
-At the functional frequencies, with the port idle and no reset in between,
+At the functional frequencies, with the port idle, ``reg_req`` raised after
+the synchronized release of ``rst_reg_n`` and no reset in between,
 ``reg_ack`` rises within 6 ``clk_reg`` cycles of ``reg_req`` and falls within
 2 ``clk_reg`` cycles of ``reg_req`` falling. The port is idle once the
 previous access's acknowledge has crossed back low inside the block, which
 can delay the start of an access that follows at once by a few ``clk_reg``
-cycles.
+cycles. At 135 MHz on ``clk_core`` and 33 MHz on ``clk_reg``, the bound also
+holds for an access raised in the cycle after ``reg_ack`` is seen low.
 
 The access is performed in one ``clk_core`` cycle. A read returns the
 register's value in that cycle, and a write takes effect at the end of it.
+
+``clk_reg`` may stop while ``reg_req`` and ``reg_ack`` are both low.
 
 Registers
 ~~~~~~~~~
@@ -294,7 +303,7 @@ cleared only by ``rst_core_n``.
      - ``STATUS``
      - RO
      - 0x0000_0004
-     - [0] busy, [1] vertex buffer holds a polygon, [2] shot FIFO empty
+     - [0] busy, [1] a vertex buffer holds a polygon, or part of one, that the edge sorter has not yet read, [2] no shot waits in the shot FIFO, its bypass or the port register
    * - 0x03
      - ``POLYGON_COUNT``
      - RO
@@ -340,12 +349,15 @@ write leaves ``LIMITS`` unchanged and increments ``LIMIT_REJECT_COUNT`` once.
 
 A shot below m is sent and counted in ``NARROW_COUNT``. Apart from narrow
 figures and the slivers of the sweep, this happens only to a parallelogram with
-sloped sides for which no slice count keeps every shot at m or above. The
-specification (Cutting) gives the slice count and this exception.
+sloped sides for which no slice count keeps every shot at m or above. A
+narrow figure is a trapezoid less than m wide at its top or its bottom, or
+less than m high. The specification (Cutting) gives the slice count and
+this exception.
 
 ``STATUS.busy`` is 1 while any accepted vertex has not yet led to its
 polygon's last shot transfer or to the polygon's drop, including a polygon
-that is only partly loaded.
+that is only partly loaded. For a polygon whose edges cross, busy stays 1
+until the sweep has passed its last event.
 
 The event pulses are registered ahead of the counters, so a counter
 increments at the end of the cycle after its event. A read performed in the
@@ -413,7 +425,11 @@ When a core reset falls while an acknowledge is crossing to ``clk_reg``,
 either outcome of the first row can occur, and the read data is then the
 value from before the reset or from after it, never a mix of the two. When
 ``rst_reg_n`` falls while a request is crossing to ``clk_core``, the access
-is either performed once or not at all. The testbench should accept either
+is either performed once or not at all. A request reaches ``clk_core`` at the
+first ``clk_core`` edge after the ``clk_reg`` edge at which the idle port
+first samples ``reg_req`` high. A register reset that falls before that
+``clk_core`` edge withdraws the access, and one that falls after it lets it be
+performed once. The testbench should accept either
 outcome in these windows and check the register afterwards.
 
 Minimum lengths

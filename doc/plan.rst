@@ -118,7 +118,8 @@ edge runs from the last vertex back to the first. Every edge runs at 0, 45, 90
 or 135 degrees, which means ``dx == 0``, ``dy == 0`` or ``|dx| == |dy|``. A
 zero-length edge is allowed and is dropped as horizontal. Reserved bits are
 zero. The polygon must be simple, which means that its edges meet only at
-shared vertices.
+shared vertices. A polygon that passes through one point twice has touching
+edges.
 
 The loader checks every rule except simplicity. A polygon that breaks a
 checked rule is consumed up to its flagged last vertex, however long it is,
@@ -274,8 +275,9 @@ the slice-height division, a record FIFO of 5, the first slice's width
 division and a figure FIFO of 6. It enters the lane when the cutter takes its
 first slice, which happens only after both divisions and only when the lane
 has sent, or is sending in that cycle, the last shot of the previous
-trapezoid. Up to about 13 trapezoids per lane can therefore be popped and not
-yet taken. A lane takes a trapezoid at most every four cycles and emits at
+trapezoid. At most 13 trapezoids per lane can therefore be popped and not
+yet taken by the cutter. A lane takes a trapezoid at most every four cycles
+and emits at
 most one shot per cycle.
 
 The shot output merges the lanes round-robin into a 512-entry FIFO of two
