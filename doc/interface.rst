@@ -171,11 +171,11 @@ buffer.
 
 A polygon whose edges cross passes these checks and is counted in
 ``POLYGON_COUNT``. The sweep finds the crossing at the first event above it
-and then increments ``MALFORMED_COUNT`` once. The shots of the bands below
-that event are sent, and no trapezoid of a later band is queued
-(specification, Sweep). For example, the polygon (0,0), (10,10), (10,0),
-(0,10) is found at y = 10, its last event, so its two trapezoids are sent and
-both counters rise by 1.
+and then increments ``MALFORMED_COUNT`` once. The trapezoids that end at that
+event or below it are sent, and no later trapezoid is queued, so a pair still
+open at that event is never sent (specification, Sweep). For example, the
+polygon (0,0), (10,10), (10,0), (0,10) is found at y = 10, its last event, so
+its two trapezoids are sent and both counters rise by 1.
 
 Shot records
 ~~~~~~~~~~~~
@@ -230,7 +230,11 @@ Shot order
 ~~~~~~~~~~
 
 Trapezoids are numbered in the order the former queues them, which is
-polygon by polygon, bands bottom to top and left to right within a band.
+polygon by polygon and, within a polygon, by the y of each trapezoid's top,
+lowest first, and left to right among trapezoids with the same top. A
+trapezoid is queued at the event where its pair ends (specification, Sweep),
+so one that reaches higher is queued after those beside it that end lower,
+even when it starts below them.
 Trapezoid ``i`` since the last core reset goes to lane ``i mod LANES``. A
 lane sends its trapezoids in order, and the shots of one trapezoid in the
 order of the cutting rule. The shot port carries the lanes' sequences merged,
@@ -348,11 +352,10 @@ write stores M and m, and bits outside the two fields are dropped. An illegal
 write leaves ``LIMITS`` unchanged and increments ``LIMIT_REJECT_COUNT`` once.
 
 A shot below m is sent and counted in ``NARROW_COUNT``. Apart from narrow
-figures and the slivers of the sweep, this happens only to a parallelogram with
-sloped sides for which no slice count keeps every shot at m or above. A
-narrow figure is a trapezoid less than m wide at its top or its bottom, or
-less than m high. The specification (Cutting) gives the slice count and
-this exception.
+figures, this happens only to a parallelogram with sloped sides for which no
+slice count keeps every shot at m or above. A narrow figure is a trapezoid
+less than m wide at its top or its bottom, or less than m high. The
+specification (Cutting) gives the slice count and this exception.
 
 ``STATUS.busy`` is 1 while any accepted vertex has not yet led to its
 polygon's last shot transfer or to the polygon's drop, including a polygon

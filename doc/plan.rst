@@ -135,35 +135,51 @@ Sweep
 
 Each non-horizontal edge is kept with ``y_start < y_end``, its x at
 ``y_start`` and its slope code. The events are the distinct values of all
-``y_start`` and ``y_end``. Between two consecutive events ``Y_prev < Y`` lies
-a band, and the edges active in it are those with
-``y_start <= Y_prev < y_end``. They are ordered by x at ``Y_prev``, and edges
-with equal x are ordered by slope code (135, vertical, 45), which is their
-order just above ``Y_prev``. The former pairs them (0,1), (2,3) and so on by
-the even-odd rule. Each pair gives one trapezoid from ``Y_prev`` to ``Y``,
-with each edge's x at ``Y_prev`` and its slope. A pair whose width is zero at
-both ``Y_prev`` and ``Y`` is dropped. Trapezoids of one band are formed left
-to right, and bands bottom to top.
+``y_start`` and ``y_end``. At each event the edges that end there retire from
+the active-edge table, and the edges that start there are merged in by x at
+the event. Edges with equal x are ordered by slope code (135, vertical, 45),
+which is their order just above the event. The table therefore holds the
+edges with ``y_start <= Y < y_end`` just above event ``Y``, ordered by x.
 
-Every event cuts every active pair, even one whose edges do not change there.
-This gives more trapezoids than a minimal sweep would, and is listed in the
-design review as an open case.
+The former pairs the table's edges at positions (0,1), (2,3) and so on by the
+even-odd rule, and a pair is its two edges. A pair forms at the event after
+which its two edges stand together at an even position of the table. It
+continues through a later event when neither of its edges ends there and the
+two still stand together at an even position of the new table. Edges inserted
+or retired elsewhere can move it by an even number of positions. At the first
+event through which a pair does not continue, it gives one trapezoid from the
+event at which it formed (``y_bottom``) to this event (``y_top``), with each
+edge's x at ``y_bottom`` and its slope. A pair whose width is zero at both
+ends is dropped.
 
-The pass that forms a band also checks the table's order. Each entry's x at
-the band's top is compared with that of the entry before it. Two edges that
-cross inside the band are out of x order at its top, and an out-of-order pair
-anywhere in an ordered list implies an out-of-order pair of neighbours, so one
-compare per entry finds every crossing. Edges that cross exactly at an event
-have equal x there and are found at the next event, and until then the table
+At each event the trapezoids that end there are formed left to right, in the
+order of the table below the event. Trapezoids therefore leave the former by
+their top, lowest first, and left to right among those with the same top.
+For a simple polygon the result is the same as pairing the sorted edges of
+each band between two consecutive events, where a trapezoid is a maximal run
+of consecutive bands in which the same two edges form a pair.
+
+As an example, the U (0,0), (300,0), (300,101), (200,101), (200,50), (100,50),
+(100,100), (0,100) has events at y = 0, 50, 100 and 101. It gives the base
+from 0 to 50, then the left arm from 50 to 100, and then the right arm from 50
+to 101. The right arm's pair continues through y = 100, because only the left
+arm's edges end there.
+
+The pass at each event also checks the table's order. Each entry's x at the
+event is compared with that of the entry before it. Two edges that cross
+below the event are out of x order at it, and an out-of-order pair anywhere
+in an ordered list implies an out-of-order pair of neighbours, so one compare
+per entry finds every crossing. Edges that cross exactly at an event have
+equal x there and are found at the next event, and until then the table
 keeps their order from below the crossing.
 
 A polygon with crossing edges increments ``MALFORMED_COUNT`` once, at the
-first event where a pair is out of order. It has passed the loader, so it is
-counted in ``POLYGON_COUNT`` as well. The trapezoids of the bands below that
-event, including the band that holds the crossing, have already been queued
-and are sent. No trapezoid of a later band is queued. A pair whose own edges
-cross gives a trapezoid that is narrower than zero at its top, and the shots
-of such a trapezoid are undefined.
+first event where two neighbours are out of order. It has passed the loader,
+so it is counted in ``POLYGON_COUNT`` as well. The trapezoids that end at
+that event or below it are queued and sent. No trapezoid is formed at a later
+event, so a pair that is still open at that event is never sent. A pair whose
+own edges cross gives a trapezoid that is narrower than zero at its top, and
+the shots of such a trapezoid are undefined.
 
 Walks
 ~~~~~
@@ -255,9 +271,9 @@ rule, and each shot below ``m`` is counted in ``NARROW_COUNT``. At limits
 slices of 50 with rectangles 50 wide, while one 100 wide and 51 high has no
 legal count and is cut into slices of 26 and 25.
 
-One case remains in which a shot falls below ``m`` although the figure is not
-narrow. Every event cuts every active pair, which can leave thin slivers, and
-this is listed in the design review.
+Apart from these parallelograms, a shot falls below ``m`` only when its
+trapezoid is less than ``m`` wide at its top or its bottom, or less than
+``m`` high.
 
 The reference model (``model/fracture.py``) implements the contract, the
 sweep and this cutting rule, and the lanes must agree with it exactly.
@@ -377,19 +393,24 @@ not bound by the event-list walk on the workload's combs.
 First-shot bound
 ~~~~~~~~~~~~~~~~
 
-A trapezoid's first shot leaves the shot port at most 12 ``clk_core`` cycles
-after the trapezoid enters its lane. The bound applies when, at entry, no
-earlier shot waits in any lane's output register, the merge or the shot FIFO,
-and ``shot_ready`` is high throughout. It counts from the take, which follows
-both divisions, so the queue read, the divisions and the wait for the
-previous trapezoid's last shot lie outside it. An assertion in the RTL checks
-the bound under exactly this condition.
+A trapezoid enters its lane when the lane pops it from its queue. Its first
+shot must leave the shot port at most 12 ``clk_core`` cycles after that pop.
+The bound applies to a trapezoid popped while its lane holds no earlier
+trapezoid and no earlier shot waits in the merge or the shot FIFO, with
+``shot_ready`` high from the pop to the first shot. The wait behind an earlier
+trapezoid of the same lane lies outside the bound.
 
-On an idle lane the first shot leaves the port 4 cycles after the take
-(back-end unit test, ``tests/unit/back``), so the bound has 8 spare cycles. A
-lane that holds its first shot 8 cycles longer stays within the bound. One
-that holds it 9 cycles or more trips the assertion, which the deliberate
-fault ``tests/faults/first_shot_hold.patch`` shows in the review run.
+The block misses this bound. On an idle lane the first shot leaves the port
+45 cycles after the pop, because the trapezoid passes the lane's 18-stage
+divider twice, for the slice height and then for the first slice's width,
+before the cutter takes it. The testbench's ``first_shot`` run
+(``tb/run.sh -- +test=first_shot``) measures this on two rectangles sent into
+an idle block and fails on it. The miss is listed as open.
+
+An assertion in the RTL counts from the same pop under the same condition and
+fails when the first shot takes longer than the block's measured figure. The
+deliberate fault ``tests/faults/first_shot_hold.patch``, which holds a lane's
+first shot back, trips it in the review run.
 
 Clocks, resets and modes
 ------------------------

@@ -260,42 +260,51 @@ def edge_key_below(new: Edge, old: Edge, y: int) -> bool:
     return new.x_start < old_x or (new.x_start == old_x and new.slope < old.slope)
 
 
+def pair_trapezoid(left: Edge, right: Edge, bottom: int, top: int):
+    """Trapezoid of one pair from bottom to top, or None when it has no width at either end."""
+    width_bottom = right.x_at(bottom) - left.x_at(bottom)
+    width_top = right.x_at(top) - left.x_at(top)
+    if width_bottom == 0 and width_top == 0:
+        return None
+    return Trapezoid(bottom, top, left.x_at(bottom), right.x_at(bottom),
+                     left.slope, right.slope)
+
+
+def table_pairs(table: Sequence[Edge]) -> list:
+    """Pairs of a table by the even-odd rule, as (left index, right index) of the edges."""
+    return [(left.index, right.index) for left, right in zip(table[0::2], table[1::2])]
+
+
 def sweep(points: Sequence[tuple]) -> tuple:
     """Trapezoids of a polygon and the event at which a crossing was found.
 
-    The active-edge table is kept as the block keeps it. At each event the
-    old table forms the band below, edges ending there retire, and edges
-    starting there are merged in by x at the event and then by slope code
-    (135, vertical, 45). For a simple polygon this is the table sorted by x
-    at each band's bottom. Within a band, edges pair up by the even-odd rule,
-    and a pair with zero width at both ends is dropped.
+    The active-edge table is kept as the block keeps it. At each event edges
+    ending there retire, and edges starting there are merged in by x at the
+    event and then by slope code (135, vertical, 45). For a simple polygon
+    this is the table sorted by x just above each event.
 
-    Before forming a band, each old entry's x at the band's top is compared
-    with its left neighbour's. A neighbour further right marks a crossing.
-    The band in which it is found is still formed, and no later band is.
+    Edges pair up by the even-odd rule in the table. A pair forms at the
+    event after which its two edges stand together at an even position, and
+    continues through an event at which neither edge ends and the two still
+    stand together at an even position of the new table. Where a pair does
+    not continue, its trapezoid runs from the event at which it formed to
+    this one, with x at its bottom. The trapezoids that end at one event are
+    formed left to right in the old table's order, and a pair with zero
+    width at both ends is dropped.
+
+    At each event, each old entry's x there is compared with its left
+    neighbour's. A neighbour further right marks a crossing. The trapezoids
+    that end at that event are still formed, and none at a later event.
     Returns (trapezoids, crossing event or None).
     """
     edges = polygon_edges(points)
+    by_index = {edge.index: edge for edge in edges}
     events = sorted({edge.y_start for edge in edges} | {edge.y_end for edge in edges})
     table = []
+    opened = {}
     trapezoids = []
     crossing = None
-    bottom = None
     for event in events:
-        # form the band below
-        if table and crossing is None:
-            for left, right in zip(table[0::2], table[1::2]):
-                width_bottom = right.x_at(bottom) - left.x_at(bottom)
-                width_top = right.x_at(event) - left.x_at(event)
-                if width_bottom == 0 and width_top == 0:
-                    continue
-                trapezoids.append(Trapezoid(bottom, event,
-                                            left.x_at(bottom), right.x_at(bottom),
-                                            left.slope, right.slope))
-            tops = [edge.x_at(event) for edge in table]
-            if any(left > right for left, right in zip(tops, tops[1:])):
-                crossing = event
-
         # retire and insert
         arriving = sorted((edge for edge in edges if edge.y_start == event),
                           key=lambda edge: (edge.x_start, edge.slope, edge.index))
@@ -305,38 +314,68 @@ def sweep(points: Sequence[tuple]) -> tuple:
                 merged.append(arriving.pop(0))
             if old.y_end != event:
                 merged.append(old)
-        table = merged + arriving
-        bottom = event
+        merged += arriving
+
+        # form the pairs that end here, left to right
+        following = set(table_pairs(merged))
+        if crossing is None:
+            for pair in table_pairs(table):
+                if pair in following:
+                    continue
+                trapezoid = pair_trapezoid(by_index[pair[0]], by_index[pair[1]],
+                                           opened[pair], event)
+                if trapezoid is not None:
+                    trapezoids.append(trapezoid)
+            tops = [edge.x_at(event) for edge in table]
+            if any(left > right for left, right in zip(tops, tops[1:])):
+                crossing = event
+
+        # open the new pairs
+        opened = {pair: opened[pair] if pair in opened else event
+                  for pair in following}
+        table = merged
     return trapezoids, crossing
 
 
 def polygon_trapezoids(points: Sequence[tuple]) -> list:
-    """Trapezoids of a polygon, bands bottom to top, left to right in a band."""
+    """Trapezoids of a polygon, by top event, then left to right."""
     return sweep(points)[0]
 
 
 def sorted_trapezoids(points: Sequence[tuple]) -> list:
     """Trapezoids of a simple polygon with the table sorted afresh at every band.
 
-    This is the sweep as the specification states it. Equal x and slope only
-    happens for a polygon that the contract excludes, and is then ordered by
-    edge index.
+    This is the sweep as the specification states it. The edges of each band
+    are sorted by x at its bottom and paired by the even-odd rule, and a
+    trapezoid is a maximal run of consecutive bands in which the same two
+    edges form a pair. Equal x and slope only happens for a polygon that the
+    contract excludes, and is then ordered by edge index.
     """
     edges = polygon_edges(points)
+    by_index = {edge.index: edge for edge in edges}
     events = sorted({edge.y_start for edge in edges} | {edge.y_end for edge in edges})
-    trapezoids = []
-    for bottom, top in zip(events, events[1:]):
+    bands = []
+    for bottom in events[:-1]:
         active = [edge for edge in edges if edge.y_start <= bottom < edge.y_end]
         active.sort(key=lambda edge: (edge.x_at(bottom), edge.slope, edge.index))
-        for left, right in zip(active[0::2], active[1::2]):
-            width_bottom = right.x_at(bottom) - left.x_at(bottom)
-            width_top = right.x_at(top) - left.x_at(top)
-            if width_bottom == 0 and width_top == 0:
+        bands.append(table_pairs(active))
+    bands.append([])
+
+    trapezoids = []
+    for band, bottom in enumerate(events[:-1]):
+        for pair in bands[band]:
+            # start a run only at its lowest band, and end it where the pair breaks
+            if band > 0 and pair in bands[band - 1]:
                 continue
-            trapezoids.append(Trapezoid(bottom, top,
-                                        left.x_at(bottom), right.x_at(bottom),
-                                        left.slope, right.slope))
-    return trapezoids
+            last = band
+            while pair in bands[last + 1]:
+                last += 1
+            trapezoid = pair_trapezoid(by_index[pair[0]], by_index[pair[1]], bottom,
+                                       events[last + 1])
+            if trapezoid is not None:
+                trapezoids.append((events[last + 1], bands[last].index(pair), trapezoid))
+    trapezoids.sort(key=lambda entry: entry[:2])
+    return [trapezoid for _, _, trapezoid in trapezoids]
 
 
 # cutter

@@ -266,19 +266,95 @@ def test_crossing_drops_later_bands():
     print("edges crossing on the event at y 10, found at y 20, of", points)
     trapezoids, crossing = sweep(points)
     assert crossing == 20
-    assert trapezoids == [Trapezoid(0, 10, 0, 0, SLOPE_VERTICAL, SLOPE_45),
-                          Trapezoid(0, 10, 20, 30, SLOPE_135, SLOPE_VERTICAL),
-                          Trapezoid(10, 20, 0, 10, SLOPE_VERTICAL, SLOPE_45),
+    assert trapezoids == [Trapezoid(0, 10, 20, 30, SLOPE_135, SLOPE_VERTICAL),
+                          Trapezoid(0, 20, 0, 0, SLOPE_VERTICAL, SLOPE_45),
                           Trapezoid(10, 20, 10, 20, SLOPE_135, SLOPE_VERTICAL)]
+
+    points = [(0, 40), (0, 0), (100, 0), (100, 10), (45, 10), (55, 0), (40, 0), (80, 40)]
+    print("crossing found at y 10, where the pair from x 0 stays open, of", points)
+    trapezoids, crossing = sweep(points)
+    assert crossing == 10
+    assert trapezoids == [Trapezoid(0, 10, 55, 100, SLOPE_135, SLOPE_VERTICAL)]
+    engine, result = fracture(points, maximum=40)
+    assert all_shots(result) == [Shot(45, 0, 10, 10, TR), Shot(55, 0, 23, 10),
+                                 Shot(78, 0, 22, 10)]
+
+
+# sweep: a pair runs from the event at which it forms to the one at which it changes
+SLIVER_U = [(0, 0), (300, 0), (300, 101), (200, 101), (200, 50), (100, 50), (100, 100),
+            (0, 100)]
+SLIVER_COMB = [(0, 0), (300, 0), (300, 299), (200, 299), (200, 100), (100, 100), (100, 300),
+               (0, 300)]
+
+
+def test_sliver_u():
+    for points in windings(SLIVER_U):
+        print("U with arms 50 and 51 high", points)
+        engine, result = fracture(points, maximum=100, minimum=50, lanes=1)
+        assert [figure.trapezoid for figure in result.figures] == [
+            Trapezoid(0, 50, 0, 300, SLOPE_VERTICAL, SLOPE_VERTICAL),
+            Trapezoid(50, 100, 0, 100, SLOPE_VERTICAL, SLOPE_VERTICAL),
+            Trapezoid(50, 101, 200, 300, SLOPE_VERTICAL, SLOPE_VERTICAL)]
+        assert all_shots(result) == [
+            Shot(0, 0, 100, 50), Shot(100, 0, 100, 50), Shot(200, 0, 100, 50),
+            Shot(0, 50, 100, 50), Shot(200, 50, 100, 51)]
+        assert encode_shot(all_shots(result)[-1]) == 0x0033_0640_00C8_00C8
+        assert engine.counters["NARROW"] == 0
+        assert engine.counters["SHOT"] == 5
+
+
+def test_sliver_comb():
+    for points in windings(SLIVER_COMB):
+        print("comb with teeth to y 300 and 299", points)
+        engine, result = fracture(points, maximum=100, minimum=50)
+        assert [figure.trapezoid for figure in result.figures] == [
+            Trapezoid(0, 100, 0, 300, SLOPE_VERTICAL, SLOPE_VERTICAL),
+            Trapezoid(100, 299, 200, 300, SLOPE_VERTICAL, SLOPE_VERTICAL),
+            Trapezoid(100, 300, 0, 100, SLOPE_VERTICAL, SLOPE_VERTICAL)]
+        assert all_shots(result) == [
+            Shot(0, 0, 100, 100), Shot(100, 0, 100, 100), Shot(200, 0, 100, 100),
+            Shot(200, 100, 100, 100), Shot(200, 200, 100, 99),
+            Shot(0, 100, 100, 100), Shot(0, 200, 100, 100)]
+        assert engine.counters["NARROW"] == 0
+
+
+def test_pair_changes_and_continues():
+    points = [(0, 0), (100, 0), (100, 300), (0, 300), (0, 200), (50, 200), (50, 100), (0, 100)]
+    print("a notch on the left gives the edge at x 100 a new partner twice", points)
+    assert polygon_trapezoids(points) == [
+        Trapezoid(0, 100, 0, 100, SLOPE_VERTICAL, SLOPE_VERTICAL),
+        Trapezoid(100, 200, 50, 100, SLOPE_VERTICAL, SLOPE_VERTICAL),
+        Trapezoid(200, 300, 0, 100, SLOPE_VERTICAL, SLOPE_VERTICAL)]
+
+    points = [(0, 0), (400, 0), (400, 300), (300, 300), (300, 100), (250, 100), (250, 200),
+              (200, 200), (200, 100), (100, 100), (100, 300), (0, 300)]
+    print("a block that rises and ends between two teeth, whose pairs continue", points)
+    assert polygon_trapezoids(points) == [
+        Trapezoid(0, 100, 0, 400, SLOPE_VERTICAL, SLOPE_VERTICAL),
+        Trapezoid(100, 200, 200, 250, SLOPE_VERTICAL, SLOPE_VERTICAL),
+        Trapezoid(100, 300, 0, 100, SLOPE_VERTICAL, SLOPE_VERTICAL),
+        Trapezoid(100, 300, 300, 400, SLOPE_VERTICAL, SLOPE_VERTICAL)]
+
+    points = [(0, 0), (100, 0), (200, 100), (200, 200), (0, 200)]
+    print("the right edge of a pair changes at y 100", points)
+    assert polygon_trapezoids(points) == [
+        Trapezoid(0, 100, 0, 100, SLOPE_VERTICAL, SLOPE_45),
+        Trapezoid(100, 200, 0, 200, SLOPE_VERTICAL, SLOPE_VERTICAL)]
 
 
 def test_sweep_table_matches_sorted_sweep():
     rng = random.Random(20261224)
+    spanning = 0
     for trial in range(300):
         points = random_polygon(rng)
         trapezoids, crossing = sweep(points)
         assert crossing is None, points
         assert trapezoids == sorted_trapezoids(points), points
+        events = sorted({y for _, y in points})
+        spanning += sum(1 for trapezoid in trapezoids
+                        if any(trapezoid.y_bottom < y < trapezoid.y_top for y in events))
+    print(f"{spanning} trapezoids run across an event")
+    assert spanning > 100
 
 
 def test_narrowing_triangle_shapes():
