@@ -78,7 +78,7 @@ module fracture_engine_tb;
     typedef enum int {
         STEP_LIMITS, STEP_WRITE, STEP_READ, STEP_PEEK, STEP_POLY, STEP_WAIT, STEP_DRAIN,
         STEP_COUNTERS, STEP_READY, STEP_GAPS, STEP_MARK, STEP_FIGURE, STEP_LATENCY,
-        STEP_RESET, STEP_SWEEP, STEP_RANDOM_RESET
+        STEP_RESET, STEP_SWEEP, STEP_RANDOM_RESET, STEP_FIRST_SHOT
     } step_kind_t;
 
     typedef struct {
@@ -178,6 +178,13 @@ module fracture_engine_tb;
 
     always @(posedge clk_reg)
         reg_cycle <= reg_cycle + 1;
+
+    // first-shot time from the lane's pop, armed by a first_shot step in the case
+    int first_shot_bound;
+    logic [63:0] first_shot_words[$];
+    longint first_shot_pops[$];
+    longint first_shot_worst;
+    int first_shot_timed;
 
     // case file
     task automatic load_case();
@@ -307,6 +314,11 @@ module fracture_engine_tb;
                         "random_reset": begin
                             step.kind = STEP_RANDOM_RESET;
                             fields = $sscanf(line, "random_reset %s %d", word, value_a);
+                        end
+                        "first_shot": begin
+                            step.kind = STEP_FIRST_SHOT;
+                            fields = $sscanf(line, "first_shot %d", value_a) + 1;
+                            first_shot_bound = int'(value_a);
                         end
                         default:
                             finish_fail($sformatf("%s:%0d: unknown step '%s'", case_path,
@@ -555,6 +567,8 @@ module fracture_engine_tb;
         core_reset_assert_time = $realtime;
         vertex_valid = 1'b0;
         vertex_queue.delete();
+        first_shot_words.delete();
+        first_shot_pops.delete();
         core_state_cleared();
     endtask
 
@@ -1100,6 +1114,8 @@ module fracture_engine_tb;
         for (int index = 0; index < step.group_count; index++) begin
             group = groups[step.group_first + index];
             order_groups.push_back(step.group_first + index);
+            if (first_shot_bound > 0)
+                first_shot_words.push_back(shot_words[group.first]);
             if (group.count_b < 0) begin
                 expected_minimum += group.count_a;
                 expected_narrow += group.narrow_a;
@@ -1456,6 +1472,8 @@ module fracture_engine_tb;
                 end
                 STEP_RANDOM_RESET:
                     random_reset(step.which, int'(step.a));
+                STEP_FIRST_SHOT:
+                    report_first_shot(int'(step.a));
             endcase
         end
     endtask
@@ -1472,6 +1490,59 @@ module fracture_engine_tb;
                                       test_name, watchdog_cycles));
         end
     end
+
+    // first-shot time
+    // The probe reads lane 0's pop inside the block, so it is built only by tb/run.sh
+    // (RTL_PROBES). Every shot that leaves while a timed trapezoid waits must be its first.
+`ifdef RTL_PROBES
+    always @(posedge clk_core) begin
+        longint cycles;
+
+        if (first_shot_bound > 0 && rst_core_n === 1'b1) begin
+            // time a transfer against the oldest pop that still waits for its first shot
+            if (shot_valid === 1'b1 && shot_ready === 1'b1 && first_shot_pops.size() > 0) begin
+                if (first_shot_words.size() == 0 || shot_data !== first_shot_words[0]) begin
+                    fail($sformatf("shot %s left before the first shot of the popped trapezoid",
+                                   shot_text(shot_data)));
+                    first_shot_pops.delete();
+                end else begin
+                    cycles = core_cycle - first_shot_pops.pop_front();
+                    void'(first_shot_words.pop_front());
+                    first_shot_timed++;
+                    if (cycles > first_shot_worst)
+                        first_shot_worst = cycles;
+                    $display("first shot %s left %0d core cycles after its trapezoid's pop",
+                             shot_text(shot_data), cycles);
+                end
+            end
+
+            // take the pop only when nothing earlier waits, so that the bound applies
+            if (dut.lane[0].pop_valid === 1'b1 && dut.lane[0].pop_ready === 1'b1) begin
+                if (first_shot_pops.size() > 0 || shot_valid === 1'b1 || shot_ready !== 1'b1)
+                    fail("lane 0 popped a trapezoid while an earlier shot waited or shot_ready was low");
+                first_shot_pops.push_back(core_cycle);
+            end
+        end
+    end
+`endif
+
+    task automatic report_first_shot(input int bound);
+`ifdef RTL_PROBES
+        if (lanes != 1)
+            fail($sformatf("the first-shot time is measured at one lane, the block has %0d", lanes));
+        else if (first_shot_timed == 0 || first_shot_words.size() > 0 || first_shot_pops.size() > 0)
+            fail($sformatf("%0d first shots timed, %0d trapezoids not timed", first_shot_timed,
+                           first_shot_words.size()));
+        else begin
+            $display("FIGURE first_shot_cycles %0d", first_shot_worst);
+            if (first_shot_worst > bound)
+                fail($sformatf("a first shot left %0d core cycles after its trapezoid's pop, above the bound of %0d",
+                               first_shot_worst, bound));
+        end
+`else
+        fail("the first-shot time needs the probe of the lane's pop (RTL_PROBES)");
+`endif
+    endtask
 
     // write queue fill
     // The probe reads the updater's write_count, so it is built only by tb/run.sh

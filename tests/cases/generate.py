@@ -433,7 +433,7 @@ def random_limits(rng):
 # cases
 
 def workload(seed):
-    """Combs whose teeth bands hold many two-shot trapezoids."""
+    """Combs with teeth at eight heights, each tooth a trapezoid of 2 to 16 shots."""
     case = CaseFile("workload", seed)
     rng = random.Random(seed)
     maximum = 64
@@ -494,6 +494,30 @@ U_SHAPE = [(0, 0), (300, 0), (300, 200), (200, 200), (200, 100), (100, 100),
            (100, 200), (0, 200)]
 V_BOTTOM = [(100, 0), (200, 100), (0, 100)]
 L_SHAPE = [(0, 0), (100, 0), (300, 200), (150, 200), (150, 100), (0, 100)]
+
+# arms 50 and 51 high, and teeth to y 300 and 299, each at limits 100/50
+SLIVER_U = [(0, 0), (300, 0), (300, 101), (200, 101), (200, 50), (100, 50), (100, 100),
+            (0, 100)]
+SLIVER_U_SHOTS = [
+    [Shot(0, 0, 100, 50), Shot(100, 0, 100, 50), Shot(200, 0, 100, 50)],
+    [Shot(0, 50, 100, 50)],
+    [Shot(200, 50, 100, 51)]]
+SLIVER_COMB = [(0, 0), (300, 0), (300, 299), (200, 299), (200, 100), (100, 100), (100, 300),
+               (0, 300)]
+SLIVER_COMB_SHOTS = [
+    [Shot(0, 0, 100, 100), Shot(100, 0, 100, 100), Shot(200, 0, 100, 100)],
+    [Shot(200, 100, 100, 100), Shot(200, 200, 100, 99)],
+    [Shot(0, 100, 100, 100), Shot(0, 200, 100, 100)]]
+
+# a block that rises and ends between two teeth, whose pairs run on past it
+TEETH_AND_BLOCK = [(0, 0), (400, 0), (400, 300), (300, 300), (300, 100), (250, 100),
+                   (250, 200), (200, 200), (200, 100), (100, 100), (100, 300), (0, 300)]
+TEETH_AND_BLOCK_SHOTS = [
+    [Shot(0, 0, 100, 100), Shot(100, 0, 100, 100), Shot(200, 0, 100, 100),
+     Shot(300, 0, 100, 100)],
+    [Shot(200, 100, 50, 100)],
+    [Shot(0, 100, 100, 100), Shot(0, 200, 100, 100)],
+    [Shot(300, 100, 100, 100), Shot(300, 200, 100, 100)]]
 
 
 def backpressure(seed):
@@ -664,6 +688,50 @@ def parallelogram_cut(x, y, slices, height, width, rise):
     return shots
 
 
+def moved(figures, dx, dy):
+    return [[shot._replace(x=shot.x + dx, y=shot.y + dy) for shot in shots] for shots in figures]
+
+
+def pair_runs(case):
+    """Pairs that run through events at which other edges change, in every winding."""
+    case.limits(100, 50)
+    shapes = [("U with arms 50 and 51 high", SLIVER_U, SLIVER_U_SHOTS),
+              ("comb with teeth to y 300 and 299", SLIVER_COMB, SLIVER_COMB_SHOTS),
+              ("block between two teeth", TEETH_AND_BLOCK, TEETH_AND_BLOCK_SHOTS)]
+    for name, shape, figures in shapes:
+        for reverse in (False, True):
+            for start in range(len(shape)):
+                case.comment(f"{name}, {'clockwise' if reverse else 'counter-clockwise'}, "
+                             f"from vertex {start}")
+
+                # keep the first at the origin, and give each other one its own place
+                dx = 500 * start
+                dy = 1000 * int(reverse)
+                case.polygon_expected(shift(rotate_start(wind(shape, reverse), start), dx, dy),
+                                      moved(figures, dx, dy))
+            case.drain()
+    case.counters()
+
+
+def sliver(seed):
+    """Pairs whose edges do not change at an event run through it, at any lane count."""
+    case = CaseFile("sliver", seed)
+    pair_runs(case)
+    case.write_out()
+
+
+def first_shot(seed):
+    """Two rectangles into an idle lane, timed from the lane's pop to the first shot."""
+    case = CaseFile("first_shot", seed)
+    case.polygon(rectangle(100, 100, 50, 40))
+    case.drain()
+    case.polygon(rectangle(500, 500, 30, 20))
+    case.drain()
+    case.step("first_shot 12")
+    case.counters()
+    case.write_out()
+
+
 def review(seed):
     """Directed cases from the design review."""
     case = CaseFile("review", seed)
@@ -696,10 +764,7 @@ def review(seed):
     case.polygon([(2000, 1000), (2005, 1000), (2305, 1300), (2300, 1300)])
     case.drain()
     case.counters()
-    case.comment("known sliver: an event cuts every pair")
-    case.limits(100, 50)
-    case.polygon(shift([(0, 0), (300, 0), (300, 299), (200, 299), (200, 100), (100, 100),
-                        (100, 300), (0, 300)], 3000, 3000))
+    pair_runs(case)
     case.comment("parallelogram 100 wide and 150 high, three slices of 50")
     case.polygon_expected(shift([(0, 0), (100, 0), (250, 150), (150, 150)], 4000, 3000),
                           [parallelogram_cut(4000, 3000, 3, 50, 100, 1)])
@@ -739,12 +804,17 @@ def review(seed):
     case.comment("edges crossing on the event at y 10, found at y 20")
     case.polygon_expected(shift([(0, 0), (20, 20), (20, 10), (30, 10), (30, 0), (20, 0), (0, 20)],
                                 300, 100),
-                          [[Shot(300, 100, 10, 10, SHAPE_TOP_LEFT)],
-                           [Shot(310, 100, 10, 10, SHAPE_TOP_RIGHT), Shot(320, 100, 10, 10)],
-                           [Shot(300, 110, 10, 10), Shot(310, 110, 10, 10, SHAPE_TOP_LEFT)],
+                          [[Shot(310, 100, 10, 10, SHAPE_TOP_RIGHT), Shot(320, 100, 10, 10)],
+                           [Shot(300, 100, 20, 20, SHAPE_TOP_LEFT)],
                            [Shot(300, 110, 10, 10, SHAPE_TOP_RIGHT), Shot(310, 110, 10, 10)]],
                           crossing=True)
     case.polygon(rectangle(400, 100, 30, 30))
+    case.comment("crossing found at y 10, where the pair from x 0 is still open and never sent")
+    case.polygon_expected(shift([(0, 40), (0, 0), (100, 0), (100, 10), (45, 10), (55, 0), (40, 0),
+                                 (80, 40)], 500, 100),
+                          [[Shot(545, 100, 10, 10, SHAPE_TOP_RIGHT), Shot(555, 100, 23, 10),
+                            Shot(578, 100, 22, 10)]], crossing=True)
+    case.polygon(rectangle(700, 100, 30, 30))
     case.drain()
     case.counters()
     case.write_out()
@@ -868,6 +938,8 @@ def main(argv=None) -> int:
     reset_reg(seed)
     reset_min(seed)
     write_queue(seed)
+    sliver(seed)
+    first_shot(seed)
     return 0
 
 
