@@ -20,8 +20,10 @@ module active_edge_updater (
     output logic        retire_valid,
     output logic [7:0]  retire_slot,
 
-    // Old table of each pass in order, for the band [entry_bottom,
-    // entry_top). entry_first marks the leftmost edge of a band.
+    // Old table of each pass in order, at the event entry_top. entry_first
+    // marks the leftmost edge. A right edge's entry_bottom is the event at
+    // which its pair formed, and entry_drop marks a pair that is not formed
+    // at this event.
     output logic        entry_valid,
     input  logic        entry_ready,
     output logic        entry_first,
@@ -43,11 +45,14 @@ module active_edge_updater (
     localparam int PREFETCH_DEPTH = 4;
     localparam int PREFETCH_BITS = $clog2(PREFETCH_DEPTH);
 
-    // table record: {y_end, link1, link2, intercept, slope, 8'd0}
+    // Table record: {y_end, link1, link2, intercept, slope, start}. The intercept's
+    // top bit is not stored, because it is a sign only for the 45-degree slope, and
+    // a pair keeps the y at which it formed as its left edge's start, the high
+    // half, and its right edge's start, the low half.
     function automatic logic [63:0] pack_entry(input logic [17:0] y_end, input logic [7:0] link1,
-                                              input logic [7:0] link2, input logic [19:0] intercept,
-                                              input logic [1:0] slope);
-        pack_entry = {y_end, link1, link2, intercept, slope, 8'd0};
+                                              input logic [7:0] link2, input logic [18:0] intercept,
+                                              input logic [1:0] slope, input logic [8:0] start);
+        pack_entry = {y_end, link1, link2, intercept, slope, start};
     endfunction
 
     logic        gated_clk;
@@ -55,7 +60,6 @@ module active_edge_updater (
 
     logic        state;
     logic [17:0] event_y;
-    logic [17:0] previous_y;
     logic [8:0]  old_count;
 
     // event-list reader
@@ -123,10 +127,7 @@ module active_edge_updater (
     logic [17:0] minimum_y_end;
     logic [7:0]  new_head;
     logic [7:0]  new_second;
-    // the record's low byte is spare
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [71:0] old_entry;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic        old_valid;
     logic [7:0]  old_slot;
     logic [19:0] old_intercept;
@@ -134,6 +135,7 @@ module active_edge_updater (
     logic [17:0] old_y_end;
     logic [7:0]  old_link1;
     logic [7:0]  old_link2;
+    logic [8:0]  old_start;
     logic        old_retire;
     logic        candidate_usable;
     logic        candidate_settled;
@@ -151,11 +153,20 @@ module active_edge_updater (
     logic [1:0]  emit_slope;
     logic [7:0]  emit_link1;
     logic [7:0]  emit_link2;
+    logic [8:0]  emit_start;
     logic        pending_valid;
     logic [17:0] pending_y_end;
     logic        pending_lower;
     logic [17:0] minimum_now;
     logic        link2_changed;
+
+    // pairs that run on through the event
+    logic        pair_open;
+    logic        pair_continues;
+    logic        pair_kept;
+    logic [8:0]  taken_start;
+    logic        crossing_drop;
+    logic [8:0]  window_start_now [2];
 
     // window of the last two emitted entries
     logic        window_valid [2];
@@ -166,6 +177,8 @@ module active_edge_updater (
     logic [7:0]  window_link1 [2];
     logic [7:0]  window_link2 [2];
     logic        window_inserted [2];
+    logic        window_new_pair [2];
+    logic [8:0]  window_start [2];
 
     // write-back queue
     logic [71:0] write_fifo [4];
@@ -534,8 +547,9 @@ module active_edge_updater (
     assign old_y_end = old_entry[63:46];
     assign old_link1 = old_entry[45:38];
     assign old_link2 = old_entry[37:30];
-    assign old_intercept = old_entry[29:10];
-    assign old_slope = old_entry[9:8];
+    assign old_slope = old_entry[10:9];
+    assign old_intercept = {(old_slope == 2'd2) && old_entry[29], old_entry[29:11]};
+    assign old_start = old_entry[8:0];
 
     assign candidate_mine = candidate_valid && !list_done;
     assign candidate_current = (candidate_y_start == event_y);
@@ -575,8 +589,28 @@ module active_edge_updater (
     assign entry_first = (popped == 9'd0);
     assign entry_intercept = old_intercept;
     assign entry_slope = old_slope;
-    assign entry_bottom = previous_y;
+    assign entry_bottom = {taken_start, old_start};
     assign entry_top = event_y;
+
+    // An old pair runs on when its left edge went to an even place of the new
+    // table and its right edge, the next old entry, follows it there.
+    assign pair_continues = pair_open && popped[0] && emitted[0] && !old_retire;
+    assign pair_kept = emit_old && pair_continues;
+    assign entry_drop = crossing_drop || pair_continues;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_open <= 1'b0;
+            taken_start <= 9'd0;
+        end else begin
+            if (emit || take_old) begin
+                pair_open <= emit_old && !popped[0] && !emitted[0];
+            end
+            if (take_old) begin
+                taken_start <= old_start;
+            end
+        end
+    end
 
     // compare both sources ahead of the merge choice
     always_comb begin
@@ -595,6 +629,7 @@ module active_edge_updater (
             emit_slope = candidate_slope;
             emit_link1 = 8'd0;
             emit_link2 = 8'd0;
+            emit_start = 9'd0;
         end else begin
             emit_slot = old_slot;
             emit_intercept = old_intercept;
@@ -602,34 +637,49 @@ module active_edge_updater (
             emit_slope = old_slope;
             emit_link1 = old_link1;
             emit_link2 = old_link2;
+            emit_start = old_start;
+        end
+    end
+
+    // A new pair stores the event as its start. The older window entry stands at
+    // the parity of emitted, the newer one at the other.
+    always_comb begin
+        window_start_now[0] = window_start[0];
+        window_start_now[1] = window_start[1];
+        if (window_new_pair[0]) begin
+            window_start_now[0] = emitted[0] ? event_y[8:0] : event_y[17:9];
+        end
+        if (window_new_pair[1]) begin
+            window_start_now[1] = emitted[0] ? event_y[17:9] : event_y[8:0];
         end
     end
 
     // Write back an entry once the two after it are known. The pass's last
     // two entries are written as it ends, both in the same cycle.
     assign flush_first = window_valid[0]
-                      && (window_inserted[0] || (window_link1[0] != window_slot[1]));
-    assign flush_second = window_valid[1] && window_inserted[1];
+                      && (window_inserted[0] || window_new_pair[0] || (window_link1[0] != window_slot[1]));
+    assign flush_second = window_valid[1] && (window_inserted[1] || window_new_pair[1]);
 
     always_comb begin
         write_pushes = 2'd0;
         write_entry[0] = {window_slot[0],
                           pack_entry(window_y_end[0], window_slot[1], emit_slot,
-                                     window_intercept[0], window_slope[0])};
+                                     window_intercept[0][18:0], window_slope[0], window_start_now[0])};
         write_entry[1] = {window_slot[1],
                           pack_entry(window_y_end[1], window_link1[1], window_link2[1],
-                                     window_intercept[1], window_slope[1])};
+                                     window_intercept[1][18:0], window_slope[1], window_start_now[1])};
         if (pass_end) begin
             write_pushes = 2'(flush_first) + 2'(flush_second);
             if (flush_first) begin
                 write_entry[0] = {window_slot[0],
                                   pack_entry(window_y_end[0], window_slot[1], window_link2[0],
-                                             window_intercept[0], window_slope[0])};
+                                             window_intercept[0][18:0], window_slope[0], window_start_now[0])};
             end else begin
                 write_entry[0] = write_entry[1];
             end
         end else if (emit && window_valid[0]
-                     && (window_inserted[0] || (window_link1[0] != window_slot[1]) || link2_changed)) begin
+                     && (window_inserted[0] || window_new_pair[0] || (window_link1[0] != window_slot[1])
+                         || link2_changed)) begin
             write_pushes = 2'd1;
         end
     end
@@ -645,6 +695,8 @@ module active_edge_updater (
                 window_link1[position] <= 8'd0;
                 window_link2[position] <= 8'd0;
                 window_inserted[position] <= 1'b0;
+                window_new_pair[position] <= 1'b0;
+                window_start[position] <= 9'd0;
             end
             popped <= 9'd0;
             emitted <= 9'd0;
@@ -691,6 +743,7 @@ module active_edge_updater (
                     window_link1[0] <= window_link1[1];
                     window_link2[0] <= window_link2[1];
                     window_inserted[0] <= window_inserted[1];
+                    window_start[0] <= window_start[1];
                     window_valid[1] <= 1'b1;
                     window_slot[1] <= emit_slot;
                     window_intercept[1] <= emit_intercept;
@@ -699,6 +752,12 @@ module active_edge_updater (
                     window_link1[1] <= emit_link1;
                     window_link2[1] <= emit_link2;
                     window_inserted[1] <= emit_new;
+                    window_start[1] <= emit_start;
+                    // An entry at an odd place settles its pair, so the left
+                    // edge's mark moves down with it. One at an even place
+                    // counts as new until its right neighbour arrives.
+                    window_new_pair[0] <= emitted[0] ? !pair_kept : window_new_pair[1];
+                    window_new_pair[1] <= !pair_kept;
                 end
             end
         end
@@ -801,7 +860,7 @@ module active_edge_updater (
         if (!rst_n) begin
             check_left_x <= 18'd0;
             crossed <= 1'b0;
-            entry_drop <= 1'b0;
+            crossing_drop <= 1'b0;
             polygon_crossed <= 1'b0;
         end else begin
             polygon_crossed <= check_out_of_order && !crossed;
@@ -810,13 +869,13 @@ module active_edge_updater (
             end
             if (polygon_end) begin
                 crossed <= 1'b0;
-                entry_drop <= 1'b0;
+                crossing_drop <= 1'b0;
             end else begin
                 if (check_out_of_order) begin
                     crossed <= 1'b1;
                 end
                 if (pass_end) begin
-                    entry_drop <= crossed || check_out_of_order;
+                    crossing_drop <= crossed || check_out_of_order;
                 end
             end
         end
@@ -893,7 +952,6 @@ module active_edge_updater (
         if (!rst_n) begin
             state <= STATE_IDLE;
             event_y <= 18'd0;
-            previous_y <= 18'd0;
             old_count <= 9'd0;
             issue_left <= 1'b0;
             pop_left <= 1'b0;
@@ -905,12 +963,10 @@ module active_edge_updater (
             if (polygon_start) begin
                 state <= STATE_PASS;
                 event_y <= candidate_y_start;
-                previous_y <= candidate_y_start;
                 old_count <= 9'd0;
             end else if (polygon_end) begin
                 state <= STATE_IDLE;
             end else if (pass_end) begin
-                previous_y <= event_y;
                 event_y <= next_event_y;
                 old_count <= emitted;
             end

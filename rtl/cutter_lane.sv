@@ -18,7 +18,7 @@ module cutter_lane #(
     output logic [63:0] shot_data,
     output logic        shot_narrow,
     output logic        shot_first,
-    output logic        take,
+    output logic        enter,
     output logic        idle
 );
 
@@ -512,7 +512,7 @@ module cutter_lane #(
     // A new slice loads only as the last shot of the current one leaves, so a figure
     // enters the lane with no shot of the one before it left to make.
     assign step_load = prepared_valid && (!step_valid || (step_advance && step_slice_done));
-    assign take = step_load && prepared_first;
+    assign enter = pop_valid && pop_ready;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin

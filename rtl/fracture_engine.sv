@@ -206,7 +206,7 @@ module fracture_engine #(
     logic [LANES-1:0][63:0]  lane_data;
     logic [LANES-1:0]        lane_narrow;
     logic [LANES-1:0]        lane_first;
-    logic [LANES-1:0]        lane_take;
+    logic [LANES-1:0]        lane_enter;
     logic [LANES-1:0]        lane_idle;
     logic [LANES-1:0]        queue_empty;
 
@@ -241,7 +241,7 @@ module fracture_engine #(
             .shot_data(lane_data[index]),
             .shot_narrow(lane_narrow[index]),
             .shot_first(lane_first[index]),
-            .take(lane_take[index]),
+            .enter(lane_enter[index]),
             .idle(lane_idle[index])
         );
     end
@@ -261,7 +261,8 @@ module fracture_engine #(
         .lane_data(lane_data),
         .lane_narrow(lane_narrow),
         .lane_first(lane_first),
-        .lane_take(lane_take),
+        .lane_enter(lane_enter),
+        .lane_idle(lane_idle),
         .shot_valid(shot_valid),
         .shot_ready(shot_ready),
         .shot_data(shot_data),

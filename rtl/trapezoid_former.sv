@@ -44,14 +44,16 @@ module trapezoid_former #(
     logic        edge_valid;
     logic        edge_drop;
     logic        edge_first;
-    logic [17:0] edge_x;
+    logic [19:0] edge_intercept;
     logic [1:0]  edge_slope;
     logic [17:0] edge_bottom;
     logic [17:0] edge_top;
 
     logic        left_valid;
-    logic [17:0] left_x;
+    logic [19:0] left_intercept;
     logic [1:0]  left_slope;
+    logic [17:0] left_x;
+    logic [17:0] right_x;
 
     logic        figure_valid;
     logic        figure_drop;
@@ -70,7 +72,6 @@ module trapezoid_former #(
     logic        edge_to_left;
     logic        edge_to_figure;
     logic        edge_advance;
-    logic [19:0] offset;
 
     // wake on an entry and stay awake while anything is held
     assign activity = entry_valid
@@ -139,21 +140,25 @@ module trapezoid_former #(
     assign edge_advance = !edge_valid || edge_to_left || edge_to_figure;
     assign fifo_pop = fifo_not_empty && edge_advance;
 
-    // find x at the bottom of the band from the intercept
-    always_comb begin
-        case (fifo_head[37:36])
-            2'd0: offset = -{2'b00, fifo_head[35:18]};
-            2'd2: offset = {2'b00, fifo_head[35:18]};
-            default: offset = 20'd0;
+    // find x at the bottom of the pair, which the right edge's entry gives
+    function automatic logic [17:0] x_at(input logic [19:0] intercept, input logic [1:0] slope,
+                                         input logic [17:0] y);
+        case (slope)
+            2'd0: return 18'(intercept - {2'b00, y});
+            2'd2: return 18'(intercept + {2'b00, y});
+            default: return intercept[17:0];
         endcase
-    end
+    endfunction
+
+    assign left_x = x_at(left_intercept, left_slope, edge_bottom);
+    assign right_x = x_at(edge_intercept, edge_slope, edge_bottom);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_valid <= 1'b0;
             edge_drop <= 1'b0;
             edge_first <= 1'b0;
-            edge_x <= 18'd0;
+            edge_intercept <= 20'd0;
             edge_slope <= 2'd0;
             edge_bottom <= 18'd0;
             edge_top <= 18'd0;
@@ -164,7 +169,7 @@ module trapezoid_former #(
             if (fifo_pop) begin
                 edge_drop <= fifo_head[59];
                 edge_first <= fifo_head[58];
-                edge_x <= 18'(fifo_head[57:38] + offset);
+                edge_intercept <= fifo_head[57:38];
                 edge_slope <= fifo_head[37:36];
                 edge_bottom <= fifo_head[35:18];
                 edge_top <= fifo_head[17:0];
@@ -175,7 +180,7 @@ module trapezoid_former #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             left_valid <= 1'b0;
-            left_x <= 18'd0;
+            left_intercept <= 20'd0;
             left_slope <= 2'd0;
             figure_valid <= 1'b0;
             figure_drop <= 1'b0;
@@ -193,18 +198,18 @@ module trapezoid_former #(
 
             if (edge_to_left) begin
                 left_valid <= 1'b1;
-                left_x <= edge_x;
+                left_intercept <= edge_intercept;
                 left_slope <= edge_slope;
             end else if (edge_to_figure) begin
                 left_valid <= 1'b0;
             end
 
-            // drop a pair with no width at either end, or one above a crossing
+            // drop a pair with no width at either end, one that runs on, or one above a crossing
             if (edge_to_figure) begin
                 figure_valid <= 1'b1;
-                figure_drop <= ((left_x == edge_x) && (left_slope == edge_slope)) || edge_drop;
+                figure_drop <= ((left_x == right_x) && (left_slope == edge_slope)) || edge_drop;
                 figure_x_left <= left_x;
-                figure_x_right <= edge_x;
+                figure_x_right <= right_x;
                 figure_left_slope <= left_slope;
                 figure_right_slope <= edge_slope;
                 figure_bottom <= edge_bottom;

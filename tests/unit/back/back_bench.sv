@@ -21,7 +21,7 @@ module back_bench;
     logic [LANES-1:0][63:0] lane_data;
     logic [LANES-1:0]       lane_narrow;
     logic [LANES-1:0]       lane_first;
-    logic [LANES-1:0]       lane_take;
+    logic [LANES-1:0]       lane_enter;
     logic [LANES-1:0]       lane_idle;
 
     logic        shot_valid;
@@ -73,7 +73,7 @@ module back_bench;
             .shot_data(lane_data[lane]),
             .shot_narrow(lane_narrow[lane]),
             .shot_first(lane_first[lane]),
-            .take(lane_take[lane]),
+            .enter(lane_enter[lane]),
             .idle(lane_idle[lane])
         );
     end
@@ -89,7 +89,8 @@ module back_bench;
         .lane_data(lane_data),
         .lane_narrow(lane_narrow),
         .lane_first(lane_first),
-        .lane_take(lane_take),
+        .lane_enter(lane_enter),
+        .lane_idle(lane_idle),
         .shot_valid(shot_valid),
         .shot_ready(shot_ready),
         .shot_data(shot_data),
@@ -195,7 +196,7 @@ module back_bench;
         endcase
     end
 
-    // log lane shots, port shots and takes
+    // log lane shots, port shots and entries
     always_ff @(posedge clk) begin
         if (rst_n) begin
             for (int lane = 0; lane < LANES; lane++) begin
@@ -203,7 +204,7 @@ module back_bench;
                     $fwrite(log_file, "L %0d %016h %0d %0d %0d\n", lane, lane_data[lane], lane_narrow[lane],
                             lane_first[lane], cycle);
                 end
-                if (lane_take[lane]) begin
+                if (lane_enter[lane]) begin
                     $fwrite(log_file, "T %0d %0d %0d\n", lane, cycle, quiet);
                 end
             end

@@ -249,7 +249,7 @@ module front_tb;
 
     // every polygon of these streams is simple
     always @(posedge clk) begin
-        if (rst_n && (polygon_crossed === 1'b1 || entry_drop === 1'b1)) begin
+        if (rst_n && polygon_crossed === 1'b1) begin
             $fwrite(log_file, "ERROR crossing reported at cycle %0d\n", cycle);
         end
     end
