@@ -408,9 +408,11 @@ before the cutter takes it. The testbench's ``first_shot`` run
 an idle block and fails on it. The miss is listed as open.
 
 An assertion in the RTL counts from the same pop under the same condition and
-fails when the first shot takes longer than the block's measured figure. The
-deliberate fault ``tests/faults/first_shot_hold.patch``, which holds a lane's
-first shot back, trips it in the review run.
+fails when the first shot takes longer than the measured figure plus one cycle
+per lane, which leaves room for a later trapezoid at the divider and for the
+other lanes at the merge. The deliberate fault
+``tests/faults/first_shot_hold.patch``, which holds a lane's first shot back,
+trips it in the review run.
 
 Clocks, resets and modes
 ------------------------
