@@ -6,9 +6,8 @@ create_clock -name scan_clock -period 40.0 [get_ports {clk_core clk_reg}]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clock]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clock]
 
-# Test controls
-# Hold scan_enable and test_mode high, as the tester does while the chains shift.
-set_case_analysis 1 [get_ports scan_enable]
+# Test mode
+# Hold test_mode high, as the tester does for the whole test, shift and capture alike.
 set_case_analysis 1 [get_ports test_mode]
 
 # Functional inputs
@@ -18,9 +17,10 @@ set_case_analysis 0 [get_ports {vertex_valid vertex_data[*] shot_ready}]
 set_case_analysis 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 
 # Functional data pins
-# Disable the D checks of the scan flops. With scan_enable high they capture their scan data
+# Disable the D checks of the scan flops. While the chains shift they capture their scan data
 # pin, but the library's D checks carry no condition on SCE, and D paths from one clock tree
-# to the other would otherwise show hold misses that cannot occur.
+# to the other would otherwise show hold misses that cannot occur. Within each clock, the D paths
+# of a capture cycle are the functional paths, which the functional mode times at a shorter period.
 set_disable_timing -from CLK -to D [get_lib_cells {*/sg13g2_sdf*}]
 
 # Drive every input, clocks too, from the neighbouring block's buffer
@@ -40,6 +40,8 @@ source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival scan_clock]
 
 # Scan ports, north edge
+# scan_enable is not held, because it switches between shift and capture within its budget, so
+# its paths to the SCE pins of every scan flop and clock gate are timed here.
 set scan_inputs [get_ports {scan_enable scan_in[*]}]
 set_input_delay {*}$scan_arrival -max 15.0 $scan_inputs
 set_input_delay {*}$scan_arrival -min 0.0 $scan_inputs

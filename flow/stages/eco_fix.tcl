@@ -61,8 +61,8 @@ foreach net [$block getNets] {
 }
 
 # Repair on the routed database
-# Slew and capacitance are repaired with the test controls freed, since both modes hold them constant
-# and their nets switch between modes. Timing is repaired under the mode's own constraints.
+# Slew and capacitance are repaired with the test controls freed, since the functional mode holds them
+# constant and their nets switch between modes. Timing is repaired under the mode's own constraints.
 remove_fillers
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]

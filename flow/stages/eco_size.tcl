@@ -78,8 +78,8 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # Repair slew, capacitance, setup and hold in func, and hold in shift
-# In func slew and capacitance are repaired with the test controls freed, since both modes hold them
-# constant and their nets switch between modes.
+# In func slew and capacitance are repaired with the test controls freed, since the functional mode
+# holds them constant and their nets switch between modes.
 remove_fillers
 # The global router watches every cell change once it is loaded. Without an incremental route open,
 # the repair stopped OpenROAD with signal 11 in its callback (grt::GlobalRouter::addDirtyNet) on the

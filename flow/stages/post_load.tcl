@@ -78,8 +78,8 @@ proc read_constraints {{sdc ""}} {
 }
 
 # Free the test controls
-# Both modes hold scan_enable and test_mode constant, so repair would leave their nets unbuffered and
-# the scan paths without hold repair, although they switch when the mode changes.
+# The functional mode holds scan_enable, test_mode and scan_in constant, so repair would leave their
+# nets unbuffered and the scan paths without hold repair, although they switch when the mode changes.
 proc free_test_controls {} {
     unset_case_analysis [get_ports {scan_enable test_mode scan_in[*]}]
 }
