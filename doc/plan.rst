@@ -206,8 +206,9 @@ adder in the walk, because the new edge's x, x - y and x + y are computed once
 and the entry's slope code selects the one to compare with.
 
 At each event the table is walked in one pass. The pass forms the trapezoids
-of the band below the event and applies the event's retires and inserts for
-the band above, rewriting the links of entries behind it. No other walk
+of the pairs that end at the event and applies the event's retires and
+inserts for the band above, rewriting the links of entries behind it and the
+start of every pair that forms there. No other walk
 touches the table, so a pass that stalls on a full lane queue holds its place
 and finds its links unchanged.
 
@@ -288,13 +289,11 @@ words. A lane pops a trapezoid from its queue in a cycle in which
 ``pop_valid`` and ``pop_ready`` are both high, and reads ``LIMITS`` in that
 cycle. The popped trapezoid then passes through the lane's staging register,
 the slice-height division, a record FIFO of 5, the first slice's width
-division and a figure FIFO of 6. It enters the lane when the cutter takes its
-first slice, which happens only after both divisions and only when the lane
-has sent, or is sending in that cycle, the last shot of the previous
-trapezoid. At most 13 trapezoids per lane can therefore be popped and not
-yet taken by the cutter. A lane takes a trapezoid at most every four cycles
-and emits at
-most one shot per cycle.
+division and a figure FIFO of 6. The cutter takes its first slice only after
+both divisions and only when the lane has sent, or is sending in that cycle,
+the last shot of the previous trapezoid. At most 13 trapezoids per lane can
+therefore be popped and not yet taken by the cutter. A lane takes a
+trapezoid at most every four cycles and emits at most one shot per cycle.
 
 The shot output merges the lanes round-robin into a 512-entry FIFO of two
 256x64 SRAMs. A bypass register stage lets a shot reach the port within a few
@@ -352,10 +351,11 @@ In the testbench's small run, small polygons back to back finish about one
 every 16 cycles (62 single-shot figures per 1,000 cycles).
 
 The sustained goal is 475 shots per 1,000 ``clk_core`` cycles on the
-testbench's workload run, which feeds combs whose bands hold many trapezoids
-of two or more shots each. The rate scales with the lane count. One lane
-takes a trapezoid every four cycles, which is 500 shots per 1,000 cycles on
-figures of two shots, and the goal allows 5% below that.
+testbench's workload run, which feeds combs. One lane takes a trapezoid every
+four cycles, which is 500 shots per 1,000 cycles on figures of two shots, and
+the goal allows 5% below that. The workload's trapezoids hold 2 to 16 shots,
+because a pair runs on through the events of its neighbours, so the lane is
+not what bounds its rate.
 
 Lane count
 ~~~~~~~~~~
@@ -380,15 +380,13 @@ these counts, with buffers and tie cells aside.
      - 57,181
      - 15
 
-The value nearest 30,000 cells is 1, so ``LANES`` is set to 1. On the same
-RTL the workload run gives 527 shots per 1,000 cycles at one lane and 779 at
-two (``scripts/lanes_scaling.sh``). One lane is bound by its take every four
-cycles. At two lanes the front end sets the rate, because the comb's insert
-pass waits on the event-list walk's one record per two cycles.
-
-At one lane the workload's 527 shots per 1,000 cycles meets the goal of 475.
-A higher rate needs more lanes, and beyond two lanes an insert pass that is
-not bound by the event-list walk on the workload's combs.
+The value nearest 30,000 cells is 1, so ``LANES`` is set to 1. The workload
+run gives 778 shots per 1,000 cycles at one lane and 778 at two
+(``scripts/lanes_scaling.sh``), which meets the goal of 475. The front end
+sets the rate at both lane counts, because the comb's insert pass waits on
+the event-list walk's one record per two cycles. A higher rate on the
+workload needs an insert pass that is not bound by that walk. More lanes
+raise the rate only on figures of few shots.
 
 First-shot bound
 ~~~~~~~~~~~~~~~~
@@ -950,11 +948,11 @@ testbench runs at ``LANES`` = 1 unless a lane count is given.
      - First synthesis at one lane (``runs/synthesis.rst``)
    * - Workload rate (shots per 1,000 cycles)
      - at least 475
-     - 527
+     - 778
      - ``test=workload``
    * - Workload rate at ``LANES`` = 2, same RTL
      -
-     - 779
+     - 778
      - ``scripts/lanes_scaling.sh``
    * - Small-figure rate (single-shot figures per 1,000 cycles)
      -
@@ -988,13 +986,13 @@ testbench runs at ``LANES`` = 1 unless a lane count is given.
      - one per 2 cycles
      - one per 2 cycles
      - ``tests/unit/front``
-   * - First-shot latency from the take, idle lane
+   * - First-shot latency from the pop, idle lane
      - 12 cycles at most
-     - 4 cycles
-     - ``tests/unit/back``
-   * - First-shot hold that trips the assertion
+     - 45 cycles (missed)
+     - ``tests/unit/back``, ``test=first_shot``
+   * - First-shot hold that trips the assertion at ``LANES`` = 2
      -
-     - 9 cycles (8 does not)
+     - 3 cycles (2 does not)
      - ``tests/unit/back``, ``tests/faults/first_shot_hold.patch`` in ``test=review``
    * - Layout figures: cell area after scan, tree and repair, outline, utilization, scan chain lengths, power at the workload, static IR drop
      - 50%, chains within 10%, IR drop 3%
