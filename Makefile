@@ -17,7 +17,7 @@ include flow/stages/post.mk
 .PHONY: ci model-test unit-test bench xprop scan-check lanes early signoff signoff-a clean clock-check clock-check-test
 
 # the test command of continuous integration
-ci: model-test unit-test bench xprop pnr scan-check clock-check-test early
+ci: model-test unit-test bench xprop pnr scan-check clock-check-test scan-enable-check-test early
 
 # reference model self-test
 model-test:
@@ -73,15 +73,36 @@ clock-check-test: $(PNR_BUILD)/6_scan_stitch.odb
 		echo "clock_tree_check did not run to its verdict on the placed database"; exit 1; \
 	else echo "clock_tree_check fails on the placed database, as it must"; fi
 
+# scan_enable to the SCE pin of every scan flop and clock gate in shift, at slow and fast
+SCAN_ENABLE_CHECK = $(PYTHON) scripts/scan_enable_check.py --build build/scan_enable
+.PHONY: scan-enable-check scan-enable-check-test
+
+# The final database is an order-only prerequisite, as for the clock check.
+scan-enable-check: | $(POST_BUILD)/final_eco.odb
+	$(SCAN_ENABLE_CHECK) --odb $| --tree --extract --name final
+
+# every SCE pin timed on the placed database, and a failure with scan_enable held
+# The placed database's scan_enable net is buffered only after the clock tree, so its slack there is
+# reported without a verdict.
+scan-enable-check-test: $(PNR_BUILD)/6_scan_stitch.odb
+	@mkdir -p build/scan_enable
+	$(SCAN_ENABLE_CHECK) --odb $< --paths-only --name placed
+	@if $(SCAN_ENABLE_CHECK) --odb $< --sdc tests/cases/shift_scan_enable_held.sdc --name held > build/scan_enable/held.out 2>&1; then \
+		cat build/scan_enable/held.out; echo "scan_enable_check passed shift constraints that hold scan_enable"; exit 1; \
+	elif [ "$$(grep -c '^scan_enable_check: FAIL, .* have no timed path from scan_enable' build/scan_enable/held.out)" != 4 ]; then \
+		cat build/scan_enable/held.out; echo "scan_enable_check did not run to its verdict with scan_enable held"; exit 1; \
+	else echo "scan_enable_check fails with scan_enable held, as it must"; fi
+
 # the whole flow to GDS and views, then every sign-off check and the project's own checks
-# The clock check runs after sign-off whatever its verdict, and either failing fails the target.
+# The clock and scan enable checks run after sign-off whatever its verdict, and any failing fails the target.
 # Revision A's sign-off and revision B's build and sign-off can run side by side (make -j2).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 signoff: signoff-a
 signoff-a: post-eco post-picture post-views xprop scan-check lanes
 	signoff run $(CONFIG) --out build/signoff/fracture_engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) --no-print-directory clock-check || status=1; exit $$status
+	status=$$?; $(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory scan-enable-check || status=1; exit $$status
 
 clean:
 	rm -rf build/synth build/pnr build/post build/signoff
