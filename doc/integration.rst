@@ -147,6 +147,12 @@ budget.
      - Asserted asynchronously, released through the block's synchronizers
      - Released well before shifting starts
 
+In shift mode ``scan_enable`` is timed from its port to the scan enable pin
+(``SCE``) of every scan flop and clock gate at the slow and fast corners, so
+you may switch it between shift and capture at any time from a rising edge of
+the scan clock to 15 ns after it. In functional mode it is held at 0 and is
+not timed.
+
 The budgets count from the mean clock arrival at the block's registers. That
 arrival was large in release 1.0: in the run of revision A of commit fa3c64c
 (``runs/closing_pass.rst``) the ``clk_core`` registers' clocks arrive 3.834
