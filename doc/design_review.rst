@@ -13,7 +13,11 @@ closure run's own sign-off, and rows 36 to 38 from the release run's
 sign-off (commit ad44808). Rows 41 to 44 are release 1.0's clock network,
 found when its power and insertion delay were measured, and row 45 collects
 the review of release 1.1's clock plan, made independently of its writing
-from the plan, the scripts and the RTL change before they landed.
+from the plan, the scripts and the RTL change before they landed. Rows 47 to
+52 come from the review of the sweep change, in which a pair runs from the
+event at which it forms to the event at which it ends, made independently of
+its writing from the requirements, the plan, the specification, the model and
+the RTL before the layout.
 
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
@@ -309,4 +313,40 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The cause of the northern lateness is taken first: the closing pass routes the whole clock tree again with every other net's wires in place (``flow/stages/clock_route.tcl``), which ran the detoured trunk nets straight, and trims after that on its extraction. The settle pass repairs without trimming. Only the stand-in takes delay cells; each buffer moves one way only, and a step that takes a branch past the ceiling is undone; trunk and drive buffers keep the tree stage's ranges. Plan and record say which figures come from scratch sessions and which from the run; the plan states that the slew repair may reach size 16; the stages list the common inputs, and an empty register list stops with FLW 133.
      - partly fixed: the run of commit 03818a6 passes sign-off's slack, clocks and electrical checks in both revisions, and the project's clock check reads clock-pin slew 0.120 ns and ``clk_reg`` skew 0.073 ns within their bars; ``clk_core`` 1.879 to 2.647 ns and skew 0.769 ns still miss the 2.0 ns and 0.300 ns bars (listed in ``signoff/pending``). The split of slow clock buffers tried in commits 528ec33 and 69bf12b loaded the gate copies' outputs and was replaced by a buffer beside each slow register clock pin (``runs/signoff.rst``)
      - ``runs/clock_tree.rst``, ``runs/signoff.rst``, ``make clock-check``.
+   * - 47
+     - At ``LIMITS`` 0x0032_0064 (M = 100, m = 50), the square (0,0), (100,0), (100,100), (0,100), (0,1) has a vertex inside its left side (vertex words 0x0, 0x64, 0x1900064, 0x1900000, 0x1000040000). The lower part of the side ends at y = 1, so its pair ends there, and the block sends a 100 by 1 shot (0x0001_0640_0000_0000) and a 100 by 99 shot, with ``NARROW_COUNT`` 1, at ``LANES`` = 1, 2 and 3. It should send one 100 by 100 shot (0x0064_0640_0000_0000) with ``NARROW_COUNT`` 0. A vertex inside a 45-degree side, (1,1) in (0,0), (200,0), (200,100), (100,100), (1,1), gives three shots 1 high. The contract allows such vertices, and the random cases of the testbench and the front-end unit test contain them. The specification, the model and the RTL agree, so no run fails.
+     - serious
+     - Suggested: the edge sorter joins consecutive edges of the same direction, passing over zero-length edges and across the closing edge, so that a vertex inside a straight side makes no event. The specification (Polygon contract and Sweep) and the model's edge list change with it.
+     - open
+     - No run yet. The sliver run should carry both polygons, each against its single figure.
+   * - 48
+     - Under the new sweep each tooth of the workload is one trapezoid of 2 to 16 shots (1,536 trapezoids for 16,632 shots, against 6,828 before), and the run gives 778 shots per 1,000 cycles at ``LANES`` = 1, 2 and 3 alike, in 21,373 cycles each. No run now holds a lane to its take every four cycles, on which the goal of 475 and its comment in the locked limits rest. The back-end unit test reads 501 at one lane and 1,000 at two on two-shot rectangles but checks neither. A comb of 31 teeth up and 31 down, each 96 by 64 (two shots at limits 64/16), on a base 16 high, gives 295 at one lane and 297 at two and three, on the RTL of commit 74e2b2a and on that of commit 8470d2b. The specification (Lane count) says that more lanes raise the rate on figures of few shots, which this comb contradicts, and the README still gives 527 against 779 for lane scaling.
+     - moderate
+     - Suggested: the back-end unit test fails below 475 at one lane and below 950 at two, so that the take interval and the lane scaling of the requirements are checked where the lanes bound the rate. The specification states that the front end bounds the block on combs, with the two-shot comb's figure, and the README's rate and scaling rows follow.
+     - open
+     - ``test=workload`` at ``LANES`` = 1, 2 and 3 (``tb/run.sh -- "+test=workload +lanes=N"``). The two-shot comb is not yet a case.
+   * - 49
+     - The interface description (Shot order) orders trapezoids with the same top left to right, while a trapezoid's x fields are taken at its bottom. In the polygon (600,0), (1000,0), (1000,500), (500,500), (500,600), (400,600), (400,450), (900,450), (900,100), (700,100), (200,600), (100,600), (600,100), two trapezoids end at y = 600. The 135-degree arm, with x left 600 at y 100 and 100 at its top, is queued before the arm from x 400 to 500, which a reader who orders by x left expects first.
+     - minor
+     - Suggested: the interface description says in x order at their common top, which is the order of the active-edge table below that event, as the specification (Sweep) does.
+     - open
+     - The model and the RTL queue them in table order. ``test=review`` could carry the polygon.
+   * - 50
+     - The specification (Records) gives the active-edge record as 56 of 64 bits with a 20-bit signed intercept. The RTL now fills all 64 bits, with a 19-bit intercept whose sign is rebuilt from the slope code and 9 bits of the pair's start y in each of the pair's two records. Row 12 and the README's open items still say that the record has no room for the start y.
+     - minor
+     - Suggested: the Records row names both fields, row 12 is closed against the sliver run, and the README drops the open item.
+     - open
+     - ``test=sliver`` for the start y. A mutant that drops the rebuilt sign fails five bench runs.
+   * - 51
+     - The specification (Sweep) says that one compare per entry finds every crossing, but a crossing through a horizontal edge leaves the table in order. The polygon (0,10), (20,10), (20,30), (10,30), (10,0), (0,0), whose vertical edge at x = 10 crosses its horizontal edge at y = 10, is counted in ``POLYGON_COUNT`` only, and both squares are sent. Of 300 random closed paths at the four angles whose edges cross, 93 cross only through horizontal edges, and none of them is found. Only such polygons tell apart the pass-end write of a new pair's left record (the ``window_new_pair[0]`` term of ``flush_first``). Every bench run passes without it, because in a simple polygon an edge's place in the table never changes parity, while a case of 154 such polygons fails.
+     - minor
+     - Suggested: the specification states that a crossing through a horizontal edge is not found and that such a polygon is swept by the even-odd rule of its other edges, as the model and the RTL do, and the review run carries one such polygon so that the flush term is covered.
+     - open
+     - The model's sweep. The review run once it carries such a polygon.
+   * - 52
+     - Review of the sweep change (commits 2b46ed3, e574f73 and 74e2b2a) before the layout, worked through the bench and the front-end unit test against the model. These held. Pairs run on while edges are inserted and retired on both sides of them and move them by two places, in hooks, teeth and chevrons in both windings from every vertex. Start y values from 0 to 2^18 - 2 and 45- and 135-degree edges at the corners of the coordinate range, near both ends of the 19-bit intercept, give the model's trapezoids. Of 87 random polygons whose crossing is found, 47 of them while a pair is open, all match the model, and so do pass-through vertices (row 47 aside), zero-width pairs and ``LANES`` = 1, 2 and 3. The ahead reads and carried writes stay safe with the new-pair writes, and the write queue never holds more than three entries. The specification, the interface description and the model state the same rule and crossing outcome. Of twelve mutants of the new logic and its guards, nine fail the bench. Two of the survivors drop a parity term of ``pair_open`` that the right edge's own test repeats, and the third is row 51's.
+     - none
+     - No fault in what held. The faults found are rows 47 to 51.
+     - settled
+     - ``tb/run.sh``, ``tests/unit/front/run.py`` at ``LANES`` = 1, 2 and 3 with seven seeds, and the model's tests. The extra polygons were scratch cases and are not in the tree.
 
