@@ -14,7 +14,7 @@ include flow/Makefile.pnr
 POST_INPUT := $(PNR_BUILD)/6_scan_stitch.odb
 include flow/stages/post.mk
 
-.PHONY: ci model-test unit-test bench xprop scan-check lanes early signoff signoff-a clean clock-check clock-check-test
+.PHONY: ci model-test unit-test bench xprop scan-check lanes early signoff signoff-a clean clock-check clock-check-test first-shot
 
 # the test command of continuous integration
 ci: model-test unit-test bench xprop pnr scan-check clock-check-test scan-enable-check-test early
@@ -102,7 +102,12 @@ signoff: signoff-a
 signoff-a: post-eco post-picture post-views xprop scan-check lanes
 	signoff run $(CONFIG) --out build/signoff/fracture_engine -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory clock-check || status=1; \
-	$(MAKE) --no-print-directory scan-enable-check || status=1; exit $$status
+	$(MAKE) --no-print-directory scan-enable-check || status=1; \
+	$(MAKE) --no-print-directory first-shot || status=1; exit $$status
+
+# first-shot latency from the lane's pop, against the requirement's 12 cycles (a listed miss)
+first-shot:
+	tb/run.sh rtl build/bench/first_shot -- +test=first_shot
 
 clean:
 	rm -rf build/synth build/pnr build/post build/signoff

@@ -83,7 +83,9 @@ revb-test:
 
 # Sign off revision B
 revb-signoff: revb
-	signoff run $(REVB_CONFIG) --out build/signoff/fracture_engine_revb -j $(REVB_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(REVB_CONFIG) --out build/signoff/fracture_engine_revb -j $(REVB_SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	status=$$?; $(SCAN_ENABLE_CHECK) --odb $(REVB_BUILD)/final_eco.odb --tree --extract --name final_revb || status=1; \
+	exit $$status
 
 revb-clean:
 	rm -rf $(REVB_BUILD)
