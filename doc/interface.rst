@@ -175,7 +175,9 @@ and then increments ``MALFORMED_COUNT`` once. The trapezoids that end at that
 event or below it are sent, and no later trapezoid is queued, so a pair still
 open at that event is never sent (specification, Sweep). For example, the
 polygon (0,0), (10,10), (10,0), (0,10) is found at y = 10, its last event, so
-its two trapezoids are sent and both counters rise by 1.
+its two trapezoids are sent and both counters rise by 1. A crossing that
+involves a horizontal edge is never found, so such a polygon is not counted in
+``MALFORMED_COUNT`` and its trapezoids need not cover its area.
 
 Shot records
 ~~~~~~~~~~~~
@@ -231,7 +233,8 @@ Shot order
 
 Trapezoids are numbered in the order the former queues them, which is
 polygon by polygon and, within a polygon, by the y of each trapezoid's top,
-lowest first, and left to right among trapezoids with the same top. A
+lowest first, and in x order at their common top among trapezoids with the
+same top. A
 trapezoid is queued at the event where its pair ends (specification, Sweep),
 so one that reaches higher is queued after those beside it that end lower,
 even when it starts below them.

@@ -89,8 +89,8 @@ sizes are 12 bits. The record widths follow from the SRAM words.
      - 64
      - y start, y end, x at y start, slope code, link to the next event (bank and index)
    * - Active edge
-     - 56 of 64
-     - 20-bit signed intercept, y end, slope code, links to the next entry and to the one after it
+     - 64
+     - intercept (19 bits, with the sign of a 45-degree intercept taken from its slope code), y end, slope code, links to the next entry and to the one after it, and half of the pair's start y (the high 9 bits in the left edge's entry, the low 9 bits in the right edge's)
    * - Trapezoid
      - 2 x 48
      - y bottom, y top, x left and x right at y bottom, both slope codes
@@ -152,9 +152,10 @@ event at which it formed (``y_bottom``) to this event (``y_top``), with each
 edge's x at ``y_bottom`` and its slope. A pair whose width is zero at both
 ends is dropped.
 
-At each event the trapezoids that end there are formed left to right, in the
-order of the table below the event. Trapezoids therefore leave the former by
-their top, lowest first, and left to right among those with the same top.
+At each event the trapezoids that end there are formed in the order of the
+table below the event, which is their x order at the event. Trapezoids
+therefore leave the former by their top, lowest first, and in x order at
+their common top among those with the same top.
 For a simple polygon the result is the same as pairing the sorted edges of
 each band between two consecutive events, where a trapezoid is a maximal run
 of consecutive bands in which the same two edges form a pair.
@@ -169,9 +170,12 @@ The pass at each event also checks the table's order. Each entry's x at the
 event is compared with that of the entry before it. Two edges that cross
 below the event are out of x order at it, and an out-of-order pair anywhere
 in an ordered list implies an out-of-order pair of neighbours, so one compare
-per entry finds every crossing. Edges that cross exactly at an event have
-equal x there and are found at the next event, and until then the table
-keeps their order from below the crossing.
+per entry finds every crossing of two non-horizontal edges. Edges that cross
+exactly at an event have equal x there and are found at the next event, and
+until then the table keeps their order from below the crossing. Horizontal
+edges are not in the table, so a crossing that involves a horizontal edge is
+never found. Such a polygon is not counted in ``MALFORMED_COUNT``, and its
+trapezoids are formed by the same rule, so they need not cover its area.
 
 A polygon with crossing edges increments ``MALFORMED_COUNT`` once, at the
 first event where two neighbours are out of order. It has passed the loader,
