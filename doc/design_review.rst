@@ -22,8 +22,9 @@ the RTL before the layout.
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
 test of the reference model (``model/test_fracture.py``), a deliberate fault
-under ``tests/faults``, or a script. The twelve testbench runs pass at
-``LANES`` = 1. The mutants that survived the sign-off run and their outcome
+under ``tests/faults``, or a script. The fourteen testbench runs of
+``tb/run.sh`` pass, twelve of them at ``LANES`` = 1 under sign-off and the
+sliver run at ``LANES`` = 1 and 3. The mutants that survived the sign-off run and their outcome
 are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
 22), and two change nothing at the ports, one of them shown by k-induction.
 
@@ -42,7 +43,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - serious
      - Entries link to the next entry and the one after it, and the pass runs two walks on the two phases, one trapezoid per two cycles.
      - fixed
-     - ``tests/unit/front``: 63 trapezoids in a row at one per 2 cycles. ``test=workload``: 527 shots per 1,000 cycles at one lane, against the goal of 475. ``scripts/lanes_scaling.sh``: 779 at two lanes, where the event-list walk bounds the comb's insert pass.
+     - ``tests/unit/front``: 63 trapezoids in a row at one per 2 cycles. ``test=workload``: 778 shots per 1,000 cycles at one lane, against the goal of 475. ``scripts/lanes_scaling.sh``: 778 at two lanes, since the event-list walk bounds the comb's insert pass at both (row 48).
    * - 2
      - The polygon (100,0), (200,100), (0,100) inverted for one winding, and the L (0,0), (100,0), (300,200), (150,200), (150,100), (0,100) compared a 45-degree edge's x at y start, giving a width of -50.
      - serious
@@ -58,15 +59,15 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 4
      - One rectangle into an idle lane. The two queue words take two cycles, so the budget gave 13 cycles against 12.
      - serious
-     - The budget was recounted with the queue read, and the bound now counts from the take, after both divisions (row 14).
-     - fixed
-     - The RTL assertion in every run. ``test=review``: one rectangle into an idle lane, three times. ``tests/unit/back``: 4 cycles from the take to the port.
+     - The budget was recounted with the queue read. The bound counts from the lane's pop, as the requirement states (row 14), and the block takes 45 cycles from the pop, because both divisions lie on that path.
+     - open, listed (``first_shot_bound`` in ``signoff/pending``)
+     - ``test=first_shot``: 45 cycles from the pop for two rectangles into an idle block, against 12 (fails). The RTL assertion holds every run to 45 + ``LANES`` cycles. ``tests/unit/back``: 45 cycles from the pop to the port.
    * - 5
      - ``shot_ready`` low for 600 cycles fills the FIFO, and a first shot then waits behind about 511 shots although ``shot_ready`` is high.
      - serious
      - The bound applies only when no earlier shot waits in the lanes, the merge or the FIFO at entry, with ``shot_ready`` high throughout.
      - fixed
-     - ``test=backpressure``: a 700-cycle drop fills the FIFO and the assertion stays quiet. The fault of a lane delayed by one cycle is answered by a 9-cycle hold: with 4 cycles from the take to the port the bound has 8 spare cycles, so a one-cycle delay stays within it. ``tests/faults/first_shot_hold.patch`` (9 cycles) fails ``test=review``, and ``tests/unit/back`` shows 8 cycles quiet and 9 caught.
+     - ``test=backpressure``: a 700-cycle drop fills the FIFO and the assertion stays quiet. ``tests/faults/first_shot_hold.patch`` (9 cycles) fails ``test=review``, and ``tests/unit/back`` shows at two lanes a hold of 2 cycles quiet and 3 caught.
    * - 6
      - ``rst_reg_n`` cleared address and data after the core captured a request, so the core wrote 0 to address 0. ``rst_core_n`` cleared the read data after ``clk_reg`` saw the acknowledge.
      - serious
@@ -105,10 +106,10 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - Model: ``test_rectangle_wider_than_maximum``. ``test=review``: a 5 by 5,000 line at maximum 100 is cut into 50 shots, and a 45-degree line 5 wide into 60 slices.
    * - 12
      - Every event cuts every active pair, so a tall rectangle beside a busy edge is sliced at every event and can give slivers below the minimum.
-     - minor
-     - None. Cutting a pair only where its own edges change needs the pair's start y in the table, 18 bits per entry, and the 64-bit active-edge record has 8 spare bits.
-     - open, listed
-     - ``test=review``: a U with a 1-unit step at limits 100/50 gives a 100 by 1 shot, counted in ``NARROW_COUNT``.
+     - serious
+     - A pair's trapezoid runs from the event at which the pair forms to the event at which one of its edges ends or the pair changes. The pair's start y is kept in its two active-edge records, 9 bits in each, in the 8 spare bits and the intercept's top bit, which the slope code restores. A vertex inside a straight side still ends its edge (row 47).
+     - fixed
+     - ``test=sliver`` at ``LANES`` = 1 and 3 and ``test=review``: the U with arms 50 and 51 high at limits 100/50 gives five shots and ``NARROW_COUNT`` 0, and the comb with teeth to y = 300 and 299 no shot 1 high. Both fail on the RTL of commit 8470d2b. Model: ``test_sliver_u``, ``test_sliver_comb``, ``test_pair_changes_and_continues``.
    * - 13
      - At limits 100/50 a parallelogram with sloped sides, 100 wide and 150 high, was cut into two slices 75 high, which left rectangles 25 wide. At 150/20 one 60 wide left rectangles 10 wide. The lane's own cut broke the minimum.
      - serious
@@ -118,9 +119,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 14
      - A lane takes a trapezoid at most every four cycles, so a trapezoid read from the queue early waits for the previous one, and a bound counted from the queue read fails.
      - serious
-     - The bound counts from the take, which follows both divisions.
-     - fixed
-     - The RTL assertion in every run. ``tests/unit/back``: 4 cycles from the take to the port.
+     - The bound counts from the pop, as the requirement states, when the lane holds no earlier trapezoid, so the wait behind an earlier trapezoid of the same lane lies outside it. The block misses it (row 4).
+     - open, listed (``first_shot_bound``)
+     - The RTL assertion in every run. ``test=first_shot`` and ``tests/unit/back``: 45 cycles from the pop to the port.
    * - 15
      - The polygon (0,0), (10,10), (10,0), (0,10) has crossing edges. It was swept as if it were simple, and nothing counted it.
      - serious
@@ -316,8 +317,8 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 47
      - At ``LIMITS`` 0x0032_0064 (M = 100, m = 50), the square (0,0), (100,0), (100,100), (0,100), (0,1) has a vertex inside its left side (vertex words 0x0, 0x64, 0x1900064, 0x1900000, 0x1000040000). The lower part of the side ends at y = 1, so its pair ends there, and the block sends a 100 by 1 shot (0x0001_0640_0000_0000) and a 100 by 99 shot, with ``NARROW_COUNT`` 1, at ``LANES`` = 1, 2 and 3. It should send one 100 by 100 shot (0x0064_0640_0000_0000) with ``NARROW_COUNT`` 0. A vertex inside a 45-degree side, (1,1) in (0,0), (200,0), (200,100), (100,100), (1,1), gives three shots 1 high. The contract allows such vertices, and the random cases of the testbench and the front-end unit test contain them. The specification, the model and the RTL agree, so no run fails.
      - serious
-     - Suggested: the edge sorter joins consecutive edges of the same direction, passing over zero-length edges and across the closing edge, so that a vertex inside a straight side makes no event. The specification (Polygon contract and Sweep) and the model's edge list change with it.
-     - open
+     - None yet. The edge sorter can join consecutive edges of the same direction, passing over zero-length edges and across the closing edge, or the merge can carry a pair through an edge that retires where a collinear edge starts, so that a vertex inside a straight side ends no pair. Either changes the RTL that the layout of commit 74e2b2a was built from, with the specification (Polygon contract and Sweep) and the model.
+     - open, listed in the README
      - No run yet. The sliver run should carry both polygons, each against its single figure.
    * - 48
      - Under the new sweep each tooth of the workload is one trapezoid of 2 to 16 shots (1,536 trapezoids for 16,632 shots, against 6,828 before), and the run gives 778 shots per 1,000 cycles at ``LANES`` = 1, 2 and 3 alike, in 21,373 cycles each. No run now holds a lane to its take every four cycles, on which the goal of 475 and its comment in the locked limits rest. The back-end unit test reads 501 at one lane and 1,000 at two on two-shot rectangles but checks neither. A comb of 31 teeth up and 31 down, each 96 by 64 (two shots at limits 64/16), on a base 16 high, gives 295 at one lane and 297 at two and three, on the RTL of commit 74e2b2a and on that of commit 8470d2b. The specification (Lane count) says that more lanes raise the rate on figures of few shots, which this comb contradicts, and the README still gives 527 against 779 for lane scaling.
@@ -328,14 +329,14 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 49
      - The interface description (Shot order) orders trapezoids with the same top left to right, while a trapezoid's x fields are taken at its bottom. In the polygon (600,0), (1000,0), (1000,500), (500,500), (500,600), (400,600), (400,450), (900,450), (900,100), (700,100), (200,600), (100,600), (600,100), two trapezoids end at y = 600. The 135-degree arm, with x left 600 at y 100 and 100 at its top, is queued before the arm from x 400 to 500, which a reader who orders by x left expects first.
      - minor
-     - Suggested: the interface description says in x order at their common top, which is the order of the active-edge table below that event, as the specification (Sweep) does.
-     - open
+     - The interface description and the specification (Sweep) say in x order at their common top, which is the order of the active-edge table below that event.
+     - fixed
      - The model and the RTL queue them in table order. ``test=review`` could carry the polygon.
    * - 50
      - The specification (Records) gives the active-edge record as 56 of 64 bits with a 20-bit signed intercept. The RTL now fills all 64 bits, with a 19-bit intercept whose sign is rebuilt from the slope code and 9 bits of the pair's start y in each of the pair's two records. Row 12 and the README's open items still say that the record has no room for the start y.
      - minor
-     - Suggested: the Records row names both fields, row 12 is closed against the sliver run, and the README drops the open item.
-     - open
+     - The Records row names both fields, row 12 is closed against the sliver run, and the README drops the open item.
+     - fixed
      - ``test=sliver`` for the start y. A mutant that drops the rebuilt sign fails five bench runs.
    * - 51
      - The specification (Sweep) says that one compare per entry finds every crossing, but a crossing through a horizontal edge leaves the table in order. The polygon (0,10), (20,10), (20,30), (10,30), (10,0), (0,0), whose vertical edge at x = 10 crosses its horizontal edge at y = 10, is counted in ``POLYGON_COUNT`` only, and both squares are sent. Of 300 random closed paths at the four angles whose edges cross, 93 cross only through horizontal edges, and none of them is found. Only such polygons tell apart the pass-end write of a new pair's left record (the ``window_new_pair[0]`` term of ``flush_first``). Every bench run passes without it, because in a simple polygon an edge's place in the table never changes parity, while a case of 154 such polygons fails.
