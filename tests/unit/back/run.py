@@ -28,6 +28,9 @@ DIRECTION = {0: -1, 1: 0, 2: 1}
 IDLE_LANE_LATENCY = 45
 REQUIRED_LATENCY = 12
 
+# rate bars in shots per 1000 cycles on two-shot figures, the sustained goal at one lane and twice it at two
+RATE_BARS = {1: 475, 2: 950}
+
 
 def cut(figure, maximum, minimum):
     """Shots of one trapezoid by the cutting rule, each (x, y, width, height, shape, narrow)."""
@@ -293,6 +296,57 @@ def build_stale_limits():
     ])
 
 
+def build_slow_take():
+    """A copy of the lane that takes a trapezoid at most every five cycles."""
+    return build_patched("lane taking every five cycles", "slow_take", [
+        ("staging_valid <= pop_valid;", "staging_valid <= pop_valid && pop_ready;"),
+        ("if (staging_free && pop_valid) begin", "if (pop_ready && pop_valid) begin"),
+        ("assign pop_ready = staging_free;", """logic [2:0] pace;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pace <= '0;
+        end else if (pop_valid && pop_ready) begin
+            pace <= 3'd4;
+        end else if (pace != 3'd0) begin
+            pace <= pace - 1'b1;
+        end
+    end
+    assign pop_ready = staging_free && (pace == 3'd0);"""),
+    ])
+
+
+def rate_jobs(lanes):
+    """Rectangles 15 wide at maximum 10, two shots each, dealt to the lanes in turn."""
+    jobs = []
+    for index in range(400):
+        x = 1000 + 40 * index
+        jobs.append((index % lanes, (x, 500, 1, 1, x + 15, 510), 10, 0))
+    return jobs
+
+
+def measure_rate(binary, name, lanes, jobs):
+    """Port shots per 1000 cycles from the first to the last, and lane 0's median take interval."""
+    events = simulate(binary, name, lanes, jobs)
+    rate = 0.0
+    interval = 0
+    if events["P"]:
+        span = events["P"][-1][1] - events["P"][0][1] + 1
+        rate = 1000.0 * len(events["P"]) / span
+        entries = sorted(cycle for lane, cycle, _ in events["T"] if lane == 0)
+        gaps = [b - a for a, b in zip(entries, entries[1:])]
+        interval = sorted(gaps)[len(gaps) // 2] if gaps else 0
+    print(f"rate: {lanes} lanes, {rate:.0f} shots per 1000 cycles, lane 0 median entry interval "
+          f"{interval} cycles", flush=True)
+    return events, rate
+
+
+def judge_rate(name, lanes, rate):
+    ok = rate >= RATE_BARS[lanes]
+    print(f"{'PASS' if ok else 'FAIL'}: {name}: {rate:.0f} shots per 1000 cycles, "
+          f"at least {RATE_BARS[lanes]} required", flush=True)
+    return ok
+
+
 def limit_change_jobs(lanes):
     """Width maximum + 1 figures around LIMITS changes from 200/100 to 100/50 to 101/51.
 
@@ -364,22 +418,12 @@ def main():
                               gap=rng.choice([0, 0, 3]))
             results.append(check(f"random, {lanes} lanes, ready mode {ready}", events, lanes, jobs))
 
-    # sustained rate on two-shot rectangles
+    # sustained rate on two-shot rectangles, where the lanes bound it
     for lanes in (1, 2):
-        jobs = []
-        for index in range(400):
-            x = 1000 + 40 * index
-            jobs.append((index % lanes, (x, 500, 1, 1, x + 15, 510), 10, 0))
-        events = simulate(binaries[lanes], f"rate_{lanes}", lanes, jobs)
+        jobs = rate_jobs(lanes)
+        events, rate = measure_rate(binaries[lanes], f"rate_{lanes}", lanes, jobs)
         results.append(check(f"rate, {lanes} lanes", events, lanes, jobs))
-        if events["P"]:
-            span = events["P"][-1][1] - events["P"][0][1] + 1
-            rate = 1000.0 * len(events["P"]) / span
-            entries = sorted(cycle for lane, cycle, _ in events["T"] if lane == 0)
-            gaps = [b - a for a, b in zip(entries, entries[1:])]
-            interval = sorted(gaps)[len(gaps) // 2] if gaps else 0
-            print(f"rate: {lanes} lanes, {rate:.0f} shots per 1000 cycles, lane 0 median entry interval "
-                  f"{interval} cycles", flush=True)
+        results.append(judge_rate(f"rate bar, {lanes} lanes", lanes, rate))
 
     # a full FIFO under back-pressure must not fire the first-shot check
     jobs = [(index % 2, (100 + 20 * index, 100, 1, 1, 130 + 20 * index, 160), 10, 0) for index in range(200)]
@@ -414,6 +458,15 @@ def main():
     events = simulate(build_stale_limits(), "stale_limits", 2, jobs)
     print("fault: a lane with stale limits must give FAIL below", flush=True)
     results.append(not check("fault, stale limits", events, 2, jobs))
+
+    # a lane that takes a trapezoid every five cycles cuts correctly but must fail both rate bars
+    slow = build_slow_take()
+    for lanes in (1, 2):
+        jobs = rate_jobs(lanes)
+        events, rate = measure_rate(slow, f"slow_take_{lanes}", lanes, jobs)
+        shots_ok = check(f"fault, slow take, {lanes} lanes", events, lanes, jobs)
+        print(f"fault: a lane taking every five cycles must give FAIL below at {lanes} lanes", flush=True)
+        results.append(shots_ok and not judge_rate(f"fault, slow take, rate bar, {lanes} lanes", lanes, rate))
 
     elapsed = time.time() - started
     passed = sum(1 for r in results if r)
