@@ -51,12 +51,14 @@ class CaseFile:
         self.step(f"write {address:02x} {value:08x}")
 
     # polygon steps
-    def polygon_words(self, words: list, pending_limits: int | None = None):
+    def polygon_words(self, words: list, pending_limits: int | None = None,
+                      crosses_horizontal: bool = False):
         """Queue one polygon given as vertex words.
 
         With pending_limits, each trapezoid may be cut at the limits held now
         or at pending_limits, because that write lands while the polygon is
-        in flight.
+        in flight. With crosses_horizontal, the path crosses itself through a
+        horizontal edge, so its even-odd area is not the area of its outline.
         """
         vertices = [decode_vertex(word) for word in words]
         fault = check_polygon(vertices)
@@ -84,23 +86,24 @@ class CaseFile:
                 group = shots + [encode_shot(shot) for shot in other]
             for shot in group:
                 self.step(f"s {shot:016x}")
-        self.self_check(vertices, result, before, minimum)
+        self.self_check(vertices, result, before, minimum, crosses_horizontal)
         self.polygons += 1
         self.shots += sum(len(figure.shots) for figure in result.figures)
         return result
 
-    def polygon(self, points, pending_limits: int | None = None):
-        return self.polygon_words(encode_polygon(points), pending_limits)
+    def polygon(self, points, pending_limits: int | None = None, crosses_horizontal: bool = False):
+        return self.polygon_words(encode_polygon(points), pending_limits, crosses_horizontal)
 
-    def polygon_expected(self, points, figures: list, crossing: bool = False):
+    def polygon_expected(self, points, figures: list, crossing: bool = False,
+                         crosses_horizontal: bool = False):
         """Queue one polygon and hold the model to shots given by hand, one list per trapezoid."""
-        result = self.polygon(points)
+        result = self.polygon(points, crosses_horizontal=crosses_horizontal)
         assert [list(figure.shots) for figure in result.figures] == figures, \
             f"{self.name}: the model cuts {points} otherwise"
         assert (result.crossing is not None) == crossing, \
             f"{self.name}: the model finds a crossing in {points}: {result.crossing}"
 
-    def self_check(self, vertices, result, before, minimum):
+    def self_check(self, vertices, result, before, minimum, crosses_horizontal=False):
         """Hold the model to properties that follow from the rules alone."""
         counters = self.engine.counters
         if result.fault:
@@ -114,8 +117,9 @@ class CaseFile:
         points = [(vertex.x, vertex.y) for vertex in vertices]
         shots = [shot for figure in result.figures for shot in figure.shots]
         maximum = result.figures[0].maximum if result.figures else 1
-        assert sum(shot_area2(shot) for shot in shots) == polygon_area2(points), \
-            f"{self.name}: shot area differs from polygon area for {points}"
+        if not crosses_horizontal:
+            assert sum(shot_area2(shot) for shot in shots) == polygon_area2(points), \
+                f"{self.name}: shot area differs from polygon area for {points}"
         for shot in shots:
             assert 1 <= shot.width <= maximum and 1 <= shot.height <= maximum, shot
             assert shot.shape == 0 or shot.width == shot.height, shot
@@ -671,6 +675,27 @@ def malformed(seed):
     case.write_out()
 
 
+# paths that cross themselves only through horizontal edges, at limits 40/0
+HOOK_THROUGH_SIDE = [(0, 10), (20, 10), (20, 30), (10, 30), (10, 0), (0, 0)]
+HOOK_THROUGH_SIDE_SHOTS = [[Shot(0, 0, 10, 10)], [Shot(10, 10, 10, 20)]]
+MIRRORED_HOOK = [(20, 10), (0, 10), (0, 30), (10, 30), (10, 0), (20, 0)]
+MIRRORED_HOOK_SHOTS = [[Shot(10, 0, 10, 10)], [Shot(0, 10, 10, 20)]]
+BAR_ACROSS_TEETH = [(0, 0), (0, 10), (50, 10), (50, 0), (40, 0), (40, 30), (30, 30), (30, 0),
+                    (20, 0), (20, 30), (10, 30), (10, 0)]
+BAR_ACROSS_TEETH_SHOTS = [
+    [Shot(0, 0, 10, 10)], [Shot(20, 0, 10, 10)], [Shot(40, 0, 10, 10)],
+    [Shot(10, 10, 10, 20)], [Shot(30, 10, 10, 20)]]
+TEETH_UNDER_BAR = [(x, 30 - y) for x, y in reversed(BAR_ACROSS_TEETH)]
+TEETH_UNDER_BAR_SHOTS = [
+    [Shot(10, 0, 10, 20)], [Shot(30, 0, 10, 20)],
+    [Shot(0, 20, 10, 10)], [Shot(20, 20, 10, 10)], [Shot(40, 20, 10, 10)]]
+PEAK_THROUGH_BAR = [(0, 0), (0, 10), (60, 10), (60, 0), (50, 0), (30, 20), (10, 0)]
+PEAK_THROUGH_BAR_SHOTS = [
+    [Shot(0, 0, 10, 10), Shot(10, 0, 10, 10, SHAPE_TOP_LEFT)],
+    [Shot(40, 0, 10, 10, SHAPE_TOP_RIGHT), Shot(50, 0, 10, 10)],
+    [Shot(20, 10, 10, 10, SHAPE_BOTTOM_RIGHT), Shot(30, 10, 10, 10, SHAPE_BOTTOM_LEFT)]]
+
+
 def parallelogram_cut(x, y, slices, height, width, rise):
     """Shots of a sloped parallelogram in equal slices, x and width at its bottom."""
     shots = []
@@ -816,6 +841,28 @@ def review(seed):
                             Shot(578, 100, 22, 10)]], crossing=True)
     case.polygon(rectangle(700, 100, 30, 30))
     case.drain()
+    case.counters()
+
+    # A crossing through a horizontal edge leaves the table in x order, so the sweep
+    # does not find it. When the last pair of a pass is new and both its edges are
+    # old, only the write at the pass end gives its left record the start y. Each
+    # bottom and crossing lie on either side of a multiple of 512 in y, so a stale
+    # half of the stored start y gives a wrong y bottom.
+    shapes = [("hook whose bar crosses its side", HOOK_THROUGH_SIDE, HOOK_THROUGH_SIDE_SHOTS),
+              ("mirrored hook", MIRRORED_HOOK, MIRRORED_HOOK_SHOTS),
+              ("bar across two teeth", BAR_ACROSS_TEETH, BAR_ACROSS_TEETH_SHOTS),
+              ("two teeth under a bar", TEETH_UNDER_BAR, TEETH_UNDER_BAR_SHOTS),
+              ("sloped peak through a bar", PEAK_THROUGH_BAR, PEAK_THROUGH_BAR_SHOTS)]
+    for name, shape, figures in shapes:
+        for reverse in (False, True):
+            for start in range(len(shape)):
+                case.comment(f"{name}, crossing through a horizontal edge, "
+                             f"{'clockwise' if reverse else 'counter-clockwise'}, from vertex {start}")
+                dx = 8000 + 100 * start
+                dy = 5110 + 1024 * int(reverse)
+                case.polygon_expected(shift(rotate_start(wind(shape, reverse), start), dx, dy),
+                                      moved(figures, dx, dy), crosses_horizontal=True)
+            case.drain()
     case.counters()
     case.write_out()
 
