@@ -323,9 +323,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 48
      - Under the new sweep each tooth of the workload is one trapezoid of 2 to 16 shots (1,536 trapezoids for 16,632 shots, against 6,828 before), and the run gives 778 shots per 1,000 cycles at ``LANES`` = 1, 2 and 3 alike, in 21,373 cycles each. No run now holds a lane to its take every four cycles, on which the goal of 475 and its comment in the locked limits rest. The back-end unit test reads 501 at one lane and 1,000 at two on two-shot rectangles but checks neither. A comb of 31 teeth up and 31 down, each 96 by 64 (two shots at limits 64/16), on a base 16 high, gives 295 at one lane and 297 at two and three, on the RTL of commit 74e2b2a and on that of commit 8470d2b. The specification (Lane count) says that more lanes raise the rate on figures of few shots, which this comb contradicts, and the README still gives 527 against 779 for lane scaling.
      - moderate
-     - Suggested: the back-end unit test fails below 475 at one lane and below 950 at two, so that the take interval and the lane scaling of the requirements are checked where the lanes bound the rate. The specification states that the front end bounds the block on combs, with the two-shot comb's figure, and the README's rate and scaling rows follow.
-     - open
-     - ``test=workload`` at ``LANES`` = 1, 2 and 3 (``tb/run.sh -- "+test=workload +lanes=N"``). The two-shot comb is not yet a case.
+     - The back-end unit test fails below 475 at one lane and below 950 at two, so that the take interval and the lane scaling are checked where the lanes bound the rate. The specification (Lane count) states that the front end sets the rate on combs at every lane count, and the README's rate and scaling rows follow.
+     - fixed
+     - ``tests/unit/back``: 501 and 1,000 shots per 1,000 cycles on two-shot rectangles at one and two lanes, and a lane slowed to a take every five cycles fails both (401 and 802). ``test=workload``: 778 at one lane. The two-shot comb is not a case.
    * - 49
      - The interface description (Shot order) orders trapezoids with the same top left to right, while a trapezoid's x fields are taken at its bottom. In the polygon (600,0), (1000,0), (1000,500), (500,500), (500,600), (400,600), (400,450), (900,450), (900,100), (700,100), (200,600), (100,600), (600,100), two trapezoids end at y = 600. The 135-degree arm, with x left 600 at y 100 and 100 at its top, is queued before the arm from x 400 to 500, which a reader who orders by x left expects first.
      - minor
@@ -341,9 +341,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 51
      - The specification (Sweep) says that one compare per entry finds every crossing, but a crossing through a horizontal edge leaves the table in order. The polygon (0,10), (20,10), (20,30), (10,30), (10,0), (0,0), whose vertical edge at x = 10 crosses its horizontal edge at y = 10, is counted in ``POLYGON_COUNT`` only, and both squares are sent. Of 300 random closed paths at the four angles whose edges cross, 93 cross only through horizontal edges, and none of them is found. Only such polygons tell apart the pass-end write of a new pair's left record (the ``window_new_pair[0]`` term of ``flush_first``). Every bench run passes without it, because in a simple polygon an edge's place in the table never changes parity, while a case of 154 such polygons fails.
      - minor
-     - Suggested: the specification states that a crossing through a horizontal edge is not found and that such a polygon is swept by the even-odd rule of its other edges, as the model and the RTL do, and the review run carries one such polygon so that the flush term is covered.
-     - open
-     - The model's sweep. The review run once it carries such a polygon.
+     - The specification (Sweep) and the interface description state that a crossing through a horizontal edge is not found and that such a polygon's trapezoids are formed by the same rule, as the model and the RTL do.
+     - fixed
+     - ``test=review``: 86 polygons that cross only through horizontal edges (five shapes, both windings, every start vertex), each against hand-worked shots, with the model reporting no crossing. With the ``window_new_pair[0]`` term removed from ``flush_first`` the review run fails (380,709 errors).
    * - 52
      - Review of the sweep change (commits 2b46ed3, e574f73 and 74e2b2a) before the layout, worked through the bench and the front-end unit test against the model. These held. Pairs run on while edges are inserted and retired on both sides of them and move them by two places, in hooks, teeth and chevrons in both windings from every vertex. Start y values from 0 to 2^18 - 2 and 45- and 135-degree edges at the corners of the coordinate range, near both ends of the 19-bit intercept, give the model's trapezoids. Of 87 random polygons whose crossing is found, 47 of them while a pair is open, all match the model, and so do pass-through vertices (row 47 aside), zero-width pairs and ``LANES`` = 1, 2 and 3. The ahead reads and carried writes stay safe with the new-pair writes, and the write queue never holds more than three entries. The specification, the interface description and the model state the same rule and crossing outcome. Of twelve mutants of the new logic and its guards, nine fail the bench. Two of the survivors drop a parity term of ``pair_open`` that the right edge's own test repeats, and the third is row 51's.
      - none

@@ -388,9 +388,11 @@ The value nearest 30,000 cells is 1, so ``LANES`` is set to 1. The workload
 run gives 778 shots per 1,000 cycles at one lane and 778 at two
 (``scripts/lanes_scaling.sh``), which meets the goal of 475. The front end
 sets the rate at both lane counts, because the comb's insert pass waits on
-the event-list walk's one record per two cycles. A higher rate on the
-workload needs an insert pass that is not bound by that walk. More lanes
-raise the rate only on figures of few shots.
+the event-list walk's one record per two cycles. A higher rate on combs needs
+an insert pass that is not bound by that walk. The back-end unit test holds
+the lanes themselves to their take every four cycles, with 501 shots per
+1,000 cycles at one lane and 1,000 at two on two-shot rectangles, and fails
+below 475 and 950.
 
 First-shot bound
 ~~~~~~~~~~~~~~~~
