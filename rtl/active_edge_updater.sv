@@ -45,10 +45,9 @@ module active_edge_updater (
     localparam int PREFETCH_DEPTH = 4;
     localparam int PREFETCH_BITS = $clog2(PREFETCH_DEPTH);
 
-    // Table record: {y_end, link1, link2, intercept, slope, start}. The intercept's
-    // top bit is not stored, because it is a sign only for the 45-degree slope, and
-    // a pair keeps the y at which it formed as its left edge's start, the high
-    // half, and its right edge's start, the low half.
+    // Table record: {y_end, link1, link2, intercept, slope, start}. A pair keeps the
+    // y at which it formed as its left edge's start, the high half, and its right
+    // edge's start, the low half.
     function automatic logic [63:0] pack_entry(input logic [17:0] y_end, input logic [7:0] link1,
                                               input logic [7:0] link2, input logic [18:0] intercept,
                                               input logic [1:0] slope, input logic [8:0] start);
@@ -98,7 +97,7 @@ module active_edge_updater (
     logic [17:0] candidate_y_end;
     logic [1:0]  candidate_slope;
     logic        candidate_current;
-    logic [19:0] candidate_compare [3];
+    logic [18:0] candidate_compare [3];
     logic [19:0] candidate_intercept;
     logic        candidate_load;
 
@@ -127,7 +126,8 @@ module active_edge_updater (
     logic [17:0] minimum_y_end;
     logic [7:0]  new_head;
     logic [7:0]  new_second;
-    logic [71:0] old_entry;
+    logic [80:0] old_entry;
+    logic [8:0]  pushed_start;
     logic        old_valid;
     logic [7:0]  old_slot;
     logic [19:0] old_intercept;
@@ -164,7 +164,7 @@ module active_edge_updater (
     logic        pair_open;
     logic        pair_continues;
     logic        pair_kept;
-    logic [8:0]  taken_start;
+    logic [8:0]  previous_start;
     logic        crossing_drop;
     logic [8:0]  window_start_now [2];
 
@@ -365,9 +365,9 @@ module active_edge_updater (
             candidate_y_start <= 18'd0;
             candidate_y_end <= 18'd0;
             candidate_slope <= 2'd0;
-            candidate_compare[0] <= 20'd0;
-            candidate_compare[1] <= 20'd0;
-            candidate_compare[2] <= 20'd0;
+            candidate_compare[0] <= 19'd0;
+            candidate_compare[1] <= 19'd0;
+            candidate_compare[2] <= 19'd0;
             candidate_intercept <= 20'd0;
         end else begin
             if (candidate_load) begin
@@ -377,12 +377,15 @@ module active_edge_updater (
                 candidate_y_start <= new_head_y_start;
                 candidate_y_end <= new_head_y_end;
                 candidate_slope <= new_head_record[46:45];
-                candidate_compare[0] <= {2'b00, new_head_x} + {2'b00, new_head_y_start};
-                candidate_compare[1] <= {2'b00, new_head_x};
-                candidate_compare[2] <= {2'b00, new_head_x} - {2'b00, new_head_y_start};
+                // A 45-degree intercept x - y carries an offset of 2^18, so that every
+                // intercept is a 19-bit unsigned number. x = intercept + y still holds
+                // in 18 bits.
+                candidate_compare[0] <= {1'b0, new_head_x} + {1'b0, new_head_y_start};
+                candidate_compare[1] <= {1'b0, new_head_x};
+                candidate_compare[2] <= {1'b1, new_head_x} - {1'b0, new_head_y_start};
                 case (new_head_record[46:45])
                     2'd0: candidate_intercept <= {2'b00, new_head_x} + {2'b00, new_head_y_start};
-                    2'd2: candidate_intercept <= {2'b00, new_head_x} - {2'b00, new_head_y_start};
+                    2'd2: candidate_intercept <= {2'b01, new_head_x} - {2'b00, new_head_y_start};
                     default: candidate_intercept <= {2'b00, new_head_x};
                 endcase
             end else if (emit_new) begin
@@ -518,9 +521,18 @@ module active_edge_updater (
         end
     end
 
+    // keep each returned entry's start half for the entry after it, its pair's right edge
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pushed_start <= 9'd0;
+        end else if (read_return) begin
+            pushed_start <= read_record[8:0];
+        end
+    end
+
     // queue returned entries, with the oldest in a register of its own for the merge
     register_fifo #(
-        .WIDTH(72),
+        .WIDTH(81),
         .DEPTH(4)
     ) old_entries (
         .clk(clk),
@@ -529,7 +541,7 @@ module active_edge_updater (
         .rst_n(rst_n),
         .scan_enable(scan_enable),
         .push(read_return),
-        .push_data({read_slot_delayed[1], read_record}),
+        .push_data({pushed_start, read_slot_delayed[1], read_record}),
         .pop(take_old),
         .head(old_entry),
         .not_empty(old_fifo_not_empty),
@@ -548,8 +560,9 @@ module active_edge_updater (
     assign old_link1 = old_entry[45:38];
     assign old_link2 = old_entry[37:30];
     assign old_slope = old_entry[10:9];
-    assign old_intercept = {(old_slope == 2'd2) && old_entry[29], old_entry[29:11]};
+    assign old_intercept = {1'b0, old_entry[29:11]};
     assign old_start = old_entry[8:0];
+    assign previous_start = old_entry[80:72];
 
     assign candidate_mine = candidate_valid && !list_done;
     assign candidate_current = (candidate_y_start == event_y);
@@ -563,8 +576,8 @@ module active_edge_updater (
         logic [2:0] below;
         logic [2:0] level;
         for (int code = 0; code < 3; code++) begin
-            below[code] = $signed(candidate_compare[code]) < $signed(old_intercept);
-            level[code] = (candidate_compare[code] == old_intercept);
+            below[code] = candidate_compare[code] < old_intercept[18:0];
+            level[code] = (candidate_compare[code] == old_intercept[18:0]);
         end
         case (old_slope)
             2'd0: new_first = below[0] || (level[0] && (candidate_slope < old_slope));
@@ -589,7 +602,7 @@ module active_edge_updater (
     assign entry_first = (popped == 9'd0);
     assign entry_intercept = old_intercept;
     assign entry_slope = old_slope;
-    assign entry_bottom = {taken_start, old_start};
+    assign entry_bottom = {previous_start, old_start};
     assign entry_top = event_y;
 
     // An old pair runs on when its left edge went to an even place of the new
@@ -601,14 +614,8 @@ module active_edge_updater (
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_open <= 1'b0;
-            taken_start <= 9'd0;
-        end else begin
-            if (emit || take_old) begin
-                pair_open <= emit_old && !popped[0] && !emitted[0];
-            end
-            if (take_old) begin
-                taken_start <= old_start;
-            end
+        end else if (emit || take_old) begin
+            pair_open <= emit_old && !popped[0] && !emitted[0];
         end
     end
 
