@@ -107,7 +107,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 12
      - Every event cuts every active pair, so a tall rectangle beside a busy edge is sliced at every event and can give slivers below the minimum.
      - serious
-     - A pair's trapezoid runs from the event at which the pair forms to the event at which one of its edges ends or the pair changes. The pair's start y is kept in its two active-edge records, 9 bits in each, in the 8 spare bits and the intercept's top bit, which the slope code restores. A vertex inside a straight side still ends its edge (row 47).
+     - A pair's trapezoid runs from the event at which the pair forms to the event at which one of its edges ends or the pair changes. The pair's start y is kept in its two active-edge records, 9 bits in each, in the 8 spare bits and the bit that a 19-bit intercept frees. A vertex inside a straight side still ends its edge (row 47).
      - fixed
      - ``test=sliver`` at ``LANES`` = 1 and 3 and ``test=review``: the U with arms 50 and 51 high at limits 100/50 gives five shots and ``NARROW_COUNT`` 0, and the comb with teeth to y = 300 and 299 no shot 1 high. Both fail on the RTL of commit 8470d2b. Model: ``test_sliver_u``, ``test_sliver_comb``, ``test_pair_changes_and_continues``.
    * - 13
@@ -337,7 +337,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - minor
      - The Records row names both fields, row 12 is closed against the sliver run, and the README drops the open item.
      - fixed
-     - ``test=sliver`` for the start y. A mutant that drops the rebuilt sign fails five bench runs.
+     - ``test=sliver`` for the start y. The review found that a mutant dropping the then rebuilt sign failed five bench runs; the intercept has since become unsigned (commit d3baa73).
    * - 51
      - The specification (Sweep) says that one compare per entry finds every crossing, but a crossing through a horizontal edge leaves the table in order. The polygon (0,10), (20,10), (20,30), (10,30), (10,0), (0,0), whose vertical edge at x = 10 crosses its horizontal edge at y = 10, is counted in ``POLYGON_COUNT`` only, and both squares are sent. Of 300 random closed paths at the four angles whose edges cross, 93 cross only through horizontal edges, and none of them is found. Only such polygons tell apart the pass-end write of a new pair's left record (the ``window_new_pair[0]`` term of ``flush_first``). Every bench run passes without it, because in a simple polygon an edge's place in the table never changes parity, while a case of 154 such polygons fails.
      - minor

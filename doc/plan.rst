@@ -90,7 +90,7 @@ sizes are 12 bits. The record widths follow from the SRAM words.
      - y start, y end, x at y start, slope code, link to the next event (bank and index)
    * - Active edge
      - 64
-     - intercept (19 bits, with the sign of a 45-degree intercept taken from its slope code), y end, slope code, links to the next entry and to the one after it, and half of the pair's start y (the high 9 bits in the left edge's entry, the low 9 bits in the right edge's)
+     - 19-bit intercept, y end, slope code, links to the next entry and to the one after it, and half of the pair's start y (the high 9 bits in the left edge's entry, the low 9 bits in the right edge's)
    * - Trapezoid
      - 2 x 48
      - y bottom, y top, x left and x right at y bottom, both slope codes
@@ -204,9 +204,10 @@ insertion point when the new key is not smaller, because consecutive edges of
 a polygon have nearby y.
 
 The active-edge table stores each edge's intercept, which is x for a vertical
-edge, x - y at 45 degrees and x + y at 135 degrees. An edge's x at the
+edge, x - y + 2^18 at 45 degrees and x + y at 135 degrees, so that every
+intercept is a 19-bit unsigned number. An edge's x at the
 current y is then one addition away, and a compare against a new edge needs no
-adder in the walk, because the new edge's x, x - y and x + y are computed once
+adder in the walk, because the new edge's x, x - y + 2^18 and x + y are computed once
 and the entry's slope code selects the one to compare with.
 
 At each event the table is walked in one pass. The pass forms the trapezoids
