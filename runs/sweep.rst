@@ -1,0 +1,127 @@
+Sweep, first-shot bound and scan enable
+=======================================
+
+Three faults changed the RTL and the constraints of the laid-out block
+together: slivers from cuts that a figure does not need, a first-shot bound
+counted from the wrong point, and a scan enable that no mode timed. This
+record gives what each change did, what the tests showed before and after,
+and the layout runs that followed.
+
+Slivers
+-------
+
+Every event cut every active pair, so a pair whose edges did not change at an
+event was still cut there. At ``LIMITS`` 0x0032_0064 (M = 100, m = 50) the U
+(0,0), (300,0), (300,101), (200,101), (200,50), (100,50), (100,100), (0,100)
+gave its right arm as two trapezoids, and the second one a 100 by 1 shot.
+A pair's trapezoid now runs from the event at which the pair forms to the
+event at which one of its edges ends or the pair changes (specification,
+Sweep). The pair's start y is kept in its two active-edge records, 9 bits in
+each, so no memory changed. The merge marks an old pair that runs on and
+writes back both records of every new pair, and the former takes both x
+values at the pair's start from the right edge's entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - RTL of commit 8470d2b
+     - RTL of commit d3baa73
+   * - The U at 100/50, ``test=sliver`` at ``LANES`` = 1 and 3
+     - 6 shots, 0x0001_0640_0190_00c8 among them, ``NARROW_COUNT`` 1 (fails)
+     - 5 shots, the right arm 0x0033_0640_00c8_00c8, ``NARROW_COUNT`` 0
+   * - Workload trapezoids
+     - 6,828
+     - 1,536
+   * - Workload rate, shots per 1,000 cycles, one lane
+     - 527
+     - 778
+   * - Workload rate at two lanes (``scripts/lanes_scaling.sh``)
+     - 779
+     - 778
+
+The workload's combs are now front-end bound at every lane count, so the
+lanes' own rate is held by the back-end unit test (501 shots per 1,000 cycles
+at one lane and 1,000 at two on two-shot rectangles, failing below 475 and
+950). The independent review of the change (design review, rows 47 to 52)
+found a vertex inside a straight side still ending its edge and so its pair
+(row 47, open), and a pass-end write that no run exercised, now covered by 86
+polygons in the review run that cross only through horizontal edges
+(row 51).
+
+First-shot bound
+----------------
+
+The requirement counts the bound from the trapezoid's entry into its lane,
+which is the lane's pop. The assertion counted from the cutter's take, after
+both divisions, and read 4 cycles there on an idle lane. From the pop, the
+issue's rectangle (100,100) to (150,140) at reset limits reads 45 cycles
+(``test=first_shot``, both rectangles, before and after the change). The
+assertion now opens at the pop of an idle lane with the output side quiet
+and holds the block to 45 + ``LANES`` cycles, since the lane's next
+trapezoid can take the divider a cycle ahead and each other lane's first shot
+can take the merge a cycle ahead (``tests/unit/back``: 45 to 48 cycles over
+its runs at one to three lanes). The requirement's 12 cycles are missed and
+listed (``first_shot_bound`` in ``signoff/pending``).
+
+Scan enable
+-----------
+
+Both modes held ``scan_enable`` by case analysis, which voided its 15 ns
+input delay in shift. Shift no longer holds it, so its paths to the SCE pins
+of every scan flop and clock gate are timed at both corners, and
+``scripts/scan_enable_check.py`` reports them. On a stitched database that
+``make pnr`` built in the project's checkout while the constraints changed
+(the lines are in the message of commit e96ccdf), the old constraints leave
+every one of 7,836 SCE pins without a timed path at either corner, and the
+check fails. The tree, repair and shift hold stages run on that database in
+a scratch folder gave a worst slack of +15.590 ns for setup at slow and
++0.651 ns for hold at fast over 8,166 SCE pins.
+
+Layout runs
+-----------
+
+The run of commit 74e2b2a (a worktree with an empty ``build/``, ``make -j2
+signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8``, restarted at commit
+a00cb97 after ``scripts/lanes_scaling.sh`` stopped it) read these figures at
+slow in ``func``, with parasitics from placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Release 1.1 (RTL 2620013)
+   * - tree (``7_cts``)
+     - -4.546
+     - -0.268 (fast -0.159)
+     - -2.159
+   * - timing repair, setup only
+     - -0.457
+     - -
+     - -
+   * - timing repair (``8_repair_timing``), after hold repair and legalization
+     - -1.105
+     - +0.187 (fast +0.050)
+     - +0.078
+
+The worst paths ran from the old-entry FIFO's intercept bits through the x
+compare and the take to the FIFO's head clock gate, whose clock comes about
+1 ns ahead of the registers that it clocks::
+
+    u_active_edge_updater.old_entries.head[11]$_DFF_P_/CLK  3.013
+    ... the x compare, new_first, the take ...
+    place8785/X (sg13g2_buf_16)                              8.140
+    _54979_/Y (sg13g2_a221oi_1), 77 fF                       9.807
+    u_active_edge_updater.old_entries.head_gate.gate/GATE   9.828
+    slack (VIOLATED)                                        -1.105
+
+The sweep change had put nine start-half flops and the pair mark on the
+take, and a sign rebuilt from the slope code ahead of the compare. Commit
+d3baa73 takes them off: each returned entry carries the start half of the
+entry read before it through the old-entry FIFO, and a 45-degree intercept is
+stored as x - y + 2^18, so every intercept is a 19-bit unsigned number and
+the compare needs no sign.

@@ -26,6 +26,7 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 | Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
 |---|---|---|---|
 | 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
+| 1.2 (in work) | head of main, RTL of d3baa73 | not run | A pair's trapezoid runs until one of its edges ends or the pair changes (no sliver from a cut that the figure does not need); the first-shot bound counts from the lane's pop (45 cycles, missed, listed); `scan_enable` is timed to every SCE pin in shift. Not yet laid out |
 | 1.1 | 021fd23 (A), 08c87d0 (B); layout run of 03818a6 | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The clock network rebuilt for power and insertion delay: one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains, and the clock tree routed again and trimmed on the routed database. Clock power 22.1 mW from 58.6 mW, `clk_core` insertion 1.879 to 2.647 ns from 3.834 to 4.109 ns; the clock check's insertion and skew bars and the +0.033 ns margin are still missed (listed) |
 
 A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
@@ -36,18 +37,86 @@ ns, 105.094 mW and the clock check's 3.834 to 4.109 ns and 0.275 ns, equal to
 `runs/signoff.csv` and the figures below. Its mutants check passed with
 three survivors: `u_control_registers.counted_malformed` never reset,
 `u_active_edge_updater.busy` never reset, and `u_shot_output.bank_write[1]`
-stuck at 1 in `bank_enable`. They are listed under the known weaknesses,
-since the testbench is locked at release 1.0.
+stuck at 1 in `bank_enable`. They are listed under the known weaknesses.
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off. Release 1.1's layout run of
-commit 03818a6 passes every sign-off check of both revisions; its views,
-record and layout pictures are committed here, and its release runs are
-given under Release 1.1 below (both pass: `SIGNOFF PASS` for revision A at commit 021fd23 and for revision B at commit 08c87d0). The project's clock check still misses its
-insertion-delay and skew bars, which stand in `signoff/pending` with their
-three attempts, as does the setup and hold margin of release 1.0
-(+0.033 ns), which the run misses by 11 and 2 ps.
+Release 1.0 is signed off. One `make signoff` from a clean checkout of
+commit bd7fd65 with an empty `build/` ended `SIGNOFF PASS` for both
+revisions, and the project's scripts passed.
+
+Release 1.1 is not signed off. Its `make signoff` runs ended `SIGNOFF FAIL`
+(revision A on a stale pending row and release 1.0's views, revision B also
+on an `rtl` proof that did not finish), none of them started from an empty
+`build/`, and the project's clock check misses its insertion-delay bar
+(`clk_core` up to 2.647 ns against 2.0 ns) and its skew bar (0.769 ns
+against 0.300 ns). These misses and the setup and hold margin (+0.022 and
++0.031 ns against +0.033 ns) are listed in `signoff/pending`. Its release
+runs passed, and the views under [views/](views/), the layout pictures and
+`runs/signoff.csv` are release 1.1's.
+
+Release 1.2, the head of main, is not signed off. It mends three faults
+(Release 1.2 below): slivers from cuts that a figure does not need, a
+first-shot bound counted from the cutter's take rather than the lane's pop,
+and a scan enable that no mode timed. The first-shot bound is missed (45
+cycles from the pop against 12) and listed in `signoff/pending`. Its RTL
+(commit d3baa73) has no layout of its own yet: a run from an empty `build/`
+is in progress, and none of its sign-off checks has run.
+
+### Release 1.2
+
+Release 1.2 changes the RTL, the testbench and the shift constraints
+together ([runs/sweep.rst](runs/sweep.rst)).
+
+- Sweep. A pair's trapezoid runs from the event at which the pair forms to
+  the event at which one of its edges ends or the pair changes, so a pair
+  whose edges do not change at an event is no longer cut there
+  (specification, Sweep). The U of the review's row 12 at limits 100/50 now
+  gives five shots and `NARROW_COUNT` 0 (`test=sliver` at `LANES` = 1 and 3,
+  and `test=review`), where it gave a 100 by 1 shot. The pair's start y is
+  kept in its two active-edge records, so no memory changed. The workload's
+  trapezoids fall from 6,828 to 1,536, and its rate rises from 527 to 778
+  shots per 1,000 cycles, now set by the front end at one lane and at two;
+  the back-end unit test holds the lanes' own rate (501 and 1,000 on
+  two-shot rectangles, against 475 and 950).
+- First-shot bound. It counts from the lane's pop, as the requirement
+  states, when the lane holds no earlier trapezoid and no earlier shot waits
+  in the merge or the FIFO. The block takes 45 cycles from the pop, since
+  both divisions lie on that path (`test=first_shot`, `make first-shot`),
+  which misses the requirement's 12. The RTL assertion holds every run to
+  45 + `LANES` cycles.
+- Scan enable. Shift mode no longer holds `scan_enable` by case analysis, so
+  its 15 ns budget is timed to the SCE pin of every scan flop and clock gate
+  at slow and fast. `scripts/scan_enable_check.py` reports every pin and
+  fails on a pin without a timed path, a miss, or a run that cannot finish;
+  CI runs it on the placed database, where it also fails on the old
+  constraints (`tests/cases/shift_scan_enable_held.sdc`), and `make signoff`
+  on both revisions' final databases.
+- The change was reviewed independently from the requirements, the plan,
+  the specification, the model and the RTL before the layout (review rows
+  47 to 52). Rows 48 to 51 are mended; row 47 is open (below).
+- The interface description and the specification close the points that
+  a reader had to guess (the `STATUS` bits, busy on a crossing polygon, the
+  lane's 13 trapezoids, the register port's timing across resets and slow
+  clocks, the narrow figure and touching edges).
+
+Open in release 1.2:
+
+- Layout and sign-off of both revisions on the RTL of commit d3baa73.
+- The first-shot bound: 45 cycles from the pop against 12 (`first_shot_bound`
+  in `signoff/pending`). Meeting it needs both divisions off the path from
+  the pop, which is a change of the lane's architecture.
+- Review row 47: a vertex inside a straight side ends its edge and so its
+  pair, and gives a shot 1 high. At limits 100/50 the square (0,0), (100,0),
+  (100,100), (0,100), (0,1) gives a 100 by 1 shot and a 100 by 99 shot with
+  `NARROW_COUNT` 1. The edge sorter could join collinear edges, or the merge
+  could carry a pair through an edge that retires where a collinear edge
+  starts; the specification, the model and the RTL agree on the present
+  result, so no run fails.
+- A sweep in horizontal bands cuts wherever one of a pair's own edges ends.
+  The polygon (0,0), (200,0), (200,100), (100,100), (100,101), (0,101) at
+  100/50 still gives a 100 by 1 shot at its top, as a narrow figure of the
+  sweep, although the polygon could be cut into two shots of 100 and more.
 
 ### Release 1.1
 
@@ -324,16 +393,23 @@ Known weaknesses, listed and not yet mended:
   (`u_vertex_loader.check_reserved` `SCD`, -0.337 ns) for about 500
   iterations on the run of commit d7b4415, which made the stage take 83
   minutes.
-- Three mutants survive the bench at release 1.0: the reset of
-  `u_control_registers.counted_malformed` removed, the reset of
-  `u_active_edge_updater.busy` removed, and `u_shot_output.bank_write[1]`
-  stuck at 1 in `bank_enable`. The testbench is locked for release 1.1, so
-  they wait for its next change.
+- Four mutants survive the bench of the head of main (`make bench`, commit
+  c802ad8): the reset of `u_control_registers.counted_malformed` removed,
+  the reset of `u_active_edge_updater.busy` removed,
+  `u_shot_output.bank_write[1]` stuck at 1 in `bank_enable` (the three of
+  release 1.0), and the pass-end write condition `flush_first` of the
+  active-edge updater stuck at 1. The last one writes a record back again
+  unchanged, which changes no output. Release 1.2 was limited to its three
+  faults, so the first three still wait for better tests.
+- The RTL assertion on the first shot holds the block to its own figure
+  (45 + `LANES` cycles), not to the requirement's 12, which is missed.
 
 ## Targets and results
 
-These are release 1.0's figures; release 1.1's are under Release 1.1 above
-and in `runs/signoff.csv`. Revision A and B columns are the sign-off
+These are release 1.0's layout figures; release 1.1's are under Release 1.1
+above and in `runs/signoff.csv`. The rows marked "head" are the RTL and
+testbench figures of the head of main (commit d3baa73), whose layout has not
+been run. Revision A and B columns are the sign-off
 figures of the run of commit fa3c64c (release runs at 979bafa, b91890b and
 3dcef7f); the placed figure is the same run's stage after the tree and its
 repair. The last three rows are release 1.1's targets, read on release 1.0's
@@ -350,9 +426,9 @@ rebuilt final database (commit bd7fd65, [runs/clock_power.rst](runs/clock_power.
 | Clock skew, project's check at slow | <= 0.3 ns | 0.275 ns | not run on B |
 | Die area | <= 4,180,000 um2 (A), <= 4,012,800 um2 (B) | 4,180,000 | 4,012,800 |
 | Cells moved by the ECO | <= a fifth of A's cells | - | 0 of 58,276 (limit 11,324 in the configuration) |
-| Shot rate on the workload | >= 475 per 1,000 cycles | 527 | same RTL |
-| Lane scaling | one lane about half of two | 527 against 779 | same RTL |
-| First shot after take | <= 12 cycles | 4 cycles on an idle lane | same RTL |
+| Shot rate on the workload, head | >= 475 per 1,000 cycles | 778 (release 1.0: 527) | same RTL |
+| Lane scaling, head | one lane about half of two | workload 778 against 778 (front-end bound); two-shot rectangles in the back-end unit test 501 against 1,000 | same RTL |
+| First shot after the lane's pop, head | <= 12 cycles | 45 cycles on an idle lane, missed (release 1.0 counted 4 cycles from the take) | same RTL |
 | Logic cells | about 30,000 | 34,427 (58,276 placed) | same netlist |
 | Scan chains | 8 within 10% | 8 of 973 to 974 flops, 2 lockup latches | same |
 | Static IR drop | <= 3% | 0.093% VDD, 0.097% VSS | 0.093% VDD, 0.097% VSS |
