@@ -84,7 +84,8 @@ Layout runs
 
 The run of commit 74e2b2a (a worktree with an empty ``build/``, ``make -j2
 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8``, restarted at commit
-a00cb97 after ``scripts/lanes_scaling.sh`` stopped it) read these figures at
+a00cb97 after ``scripts/lanes_scaling.sh`` stopped it, and stopped in
+global route once commit d3baa73 had replaced its RTL) read these figures at
 slow in ``func``, with parasitics from placement:
 
 .. list-table::
