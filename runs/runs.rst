@@ -563,3 +563,13 @@ diagnosis and the fix.
      - 0 router, DRC pass
      - 0.932
      - signoff.rst (clock check: 1.879 to 2.647 ns, skew 0.769 ns)
+   * - release 1.2 (sweep, first-shot bound, scan enable), empty ``build/``, stopped in global route when commit d3baa73 replaced its RTL
+     - 74e2b2a
+     - timing repair (``8_repair_timing``)
+     - -1.105
+     - -75.56
+     - +0.187 (fast +0.050)
+     - -
+     - -
+     - -
+     - sweep.rst (merge loop to the old-entry FIFO's head clock gate)
