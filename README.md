@@ -401,6 +401,10 @@ Known weaknesses, listed and not yet mended:
   active-edge updater stuck at 1. The last one writes a record back again
   unchanged, which changes no output. Release 1.2 was limited to its three
   faults, so the first three still wait for better tests.
+- In a capture cycle of the scan test, a path from one clock tree's
+  registers to the other's is timed in no mode: functional mode times the
+  two clocks as asynchronous, and shift mode disables the scan flops' D
+  checks. Shift mode times `scan_enable` itself to every SCE pin.
 - The RTL assertion on the first shot holds the block to its own figure
   (45 + `LANES` cycles), not to the requirement's 12, which is missed.
 
