@@ -471,9 +471,10 @@ It runs the reference model's self-test, the unit tests, the testbench with
 coverage, mutants and deliberate faults under `signoff`, the four-state reset
 check, synthesis, the layout stages through global placement and scan
 stitching with the floorplan check, the scan shift check, the clock-tree
-check on a database without a tree (which must fail), and `signoff run
---early` on the placed database. On a clean clone with an empty `HOME` it
-took 20 minutes (commit 05b5312).
+check on a database without a tree (which must fail), the `scan_enable`
+check on the placed database (every SCE pin timed, and a failure with
+`scan_enable` held), and `signoff run --early` on the placed database. On a
+clean clone with an empty `HOME` it took 19 minutes (commit c452a4a).
 
 Other targets:
 
@@ -483,6 +484,8 @@ Other targets:
 | `make pnr` | floorplan, macros, scan replacement, power grid, global placement, scan stitching, floorplan check |
 | `make post-eco` | clock tree, repair, global and detailed route, fill, the routed ECO's functional, shift and last passes and the closing pass, to `build/post/final_eco.gds` |
 | `make clock-check` | the clock-tree insertion delay, skew and slew of the final database in each mode |
+| `make scan-enable-check` | setup and hold from `scan_enable` to every SCE pin of the final database at slow and fast |
+| `make first-shot` | the testbench's `first_shot` run: cycles from the lane's pop to the first shot, against 12 (fails, listed) |
 | `make lanes` | the workload at one and at two lanes |
 | `make revb` | revision B by its ECO on revision A's final database, into `build/revb` |
 | `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks and sign-off of both (about four hours on eight threads, 4 h 2 min for release 1.0 on 15 cores) |
