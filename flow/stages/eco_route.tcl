@@ -25,8 +25,11 @@ set_global_routing_layer_adjustment Metal5 0.1
 # Route the listed nets globally
 # The global router takes every net that keeps its wires as an obstruction and routes only the nets
 # without wires. The incremental mode is not used, because in a session of its own it rerouted none
-# of the listed nets.
-global_route -congestion_iterations 100 -verbose \
+# of the listed nets. A few hundred nets threaded between fixed wires can leave a gcell one track over
+# its reduced capacity (the settle pass of commit d3baa73: one on Metal4 after 100 iterations), which
+# stopped the stage with GRT-0116. The detailed router has the real tracks, so congestion is allowed
+# here, and its markers below and sign-off's routing and DRC checks judge the result.
+global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file [file join $build_dir ${output}_congestion.rpt]
 
 # Check that every listed net has a guide
