@@ -61,7 +61,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$count == 0} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    # The diodes' reroute must keep the global route's allowance, or its guides are marked
+    # congested and the detailed route stops with DRT-0352.
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     set drc_report [file join $build_dir ${output}_drc_$round.rpt]
     detailed_route -output_drc $drc_report -verbose 1
 }
