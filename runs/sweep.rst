@@ -126,3 +126,68 @@ d3baa73 takes them off: each returned entry carries the start half of the
 entry read before it through the old-entry FIFO, and a 45-degree intercept is
 stored as x - y + 2^18, so every intercept is a 19-bit unsigned number and
 the compare needs no sign.
+
+The run of commit d3baa73 (a second worktree with an empty ``build/``, the
+same command, both runs side by side until the first was stopped) read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - tree (``7_cts``)
+     - -3.639
+     - -0.279
+     -
+   * - timing repair (``8_repair_timing``)
+     - -0.712 (setup only -0.667)
+     - +0.097 (fast +0.050)
+     - worst at ``u_edge_sorter.incoming_after_before``
+   * - global route, repaired (``9_global_route``)
+     - -0.482
+     - -0.187 (fast -0.529)
+     - 0 overflow
+   * - detailed route, fill (``final``), flow's extraction
+     - -0.639
+     - -0.731 (fast -0.637)
+     - 0 router markers
+   * - routed ECO, last pass (``12_eco_last``), before its reroute
+     - +0.021
+     - +0.073 (fast +0.030)
+     -
+   * - closing pass (``13_close_func``), after the clock route and trim
+     - -0.285 (before repair -0.861)
+     - +0.071 (fast +0.033)
+     - worst at ``u_edge_sorter.current_record``
+   * - settle pass (``14_settle_func``)
+     - -0.401
+     - +0.103 (fast +0.031)
+     - sizing gained nothing
+   * - ``final_eco``, flow's extraction
+     - -0.411
+     - +0.103 (fast -0.005)
+     - TNS -11.96 ns
+
+Two placement runs of the second database's timing repair, in a scratch
+folder on its tree-stage database, changed nothing: ``-max_passes 10000``
+ended at -0.667 ns as the flow did, and a second setup repair reached
+-0.580 ns. The worst paths left are the edge sorter's walk loop and its
+start logic, whose RTL did not change; the same stages of release 1.1 read
++0.078 ns after timing repair, so the loss follows the new netlist's
+placement rather than a longer path.
+
+The settle pass's route stopped twice. Its global route of 217 nets left one
+Metal4 gcell a track over its reduced capacity after 100 iterations
+(GRT-0116), and once that was allowed (commit b3133b8), the antenna repair's
+own reroute marked the guides congested and the next detailed route stopped
+with DRT-0352 (allowed too in commit aa2fc41). The stage then routed with 0
+markers. Both options change nothing in a route without congestion, and the
+run's clock route and closing route had none (0 overflow in their logs), so
+their databases were kept: the worktree was moved to each commit and the
+outputs of the stages that read ``eco_route.tcl`` were touched, rather than
+routed again. The layout picture of this run is
+``doc/images/layout_run_d3baa73.png``.
+
