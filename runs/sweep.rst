@@ -175,9 +175,9 @@ Two placement runs of the second database's timing repair, in a scratch
 folder on its tree-stage database, changed nothing: ``-max_passes 10000``
 ended at -0.667 ns as the flow did, and a second setup repair reached
 -0.580 ns. The worst paths left are the edge sorter's walk loop and its
-start logic, whose RTL did not change; the same stages of release 1.1 read
-+0.078 ns after timing repair, so the loss follows the new netlist's
-placement rather than a longer path.
+start logic, whose RTL did not change, while the same stage of release 1.1
+read +0.078 ns after timing repair. The loss is taken to follow the new
+netlist's placement; the paths were not compared cell by cell.
 
 The settle pass's route stopped twice. Its global route of 217 nets left one
 Metal4 gcell a track over its reduced capacity after 100 iterations
