@@ -573,3 +573,13 @@ diagnosis and the fix.
      - -
      - -
      - sweep.rst (merge loop to the old-entry FIFO's head clock gate)
+   * - release 1.2, the merge loop's new logic moved, empty ``build/`` (flow moved to b3133b8 and aa2fc41 for the settle route)
+     - d3baa73
+     - sign-off of both revisions
+     - -0.411 (sign-off; B -0.422)
+     - -11.96
+     - -0.005 (fast)
+     - 0
+     - 0 router, DRC pass
+     - 0.958
+     - sweep.rst (clock check: 2.033 to 2.758 ns, skew 0.726 ns)

@@ -26,7 +26,7 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 | Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
 |---|---|---|---|
 | 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
-| 1.2 (in work) | head of main, RTL of d3baa73 | not run | A pair's trapezoid runs until one of its edges ends or the pair changes (no sliver from a cut that the figure does not need); the first-shot bound counts from the lane's pop (45 cycles, missed, listed); `scan_enable` is timed to every SCE pin in shift. Not yet laid out |
+| 1.2 (in work) | head of main, RTL of d3baa73 | not run | A pair's trapezoid runs until one of its edges ends or the pair changes (no sliver from a cut that the figure does not need); the first-shot bound counts from the lane's pop (45 cycles, missed, listed); `scan_enable` is timed to every SCE pin in shift. Laid out once: setup -0.411 ns at sign-off, not signed off |
 | 1.1 | 021fd23 (A), 08c87d0 (B); layout run of 03818a6 | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The clock network rebuilt for power and insertion delay: one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains, and the clock tree routed again and trimmed on the routed database. Clock power 22.1 mW from 58.6 mW, `clk_core` insertion 1.879 to 2.647 ns from 3.834 to 4.109 ns; the clock check's insertion and skew bars and the +0.033 ns margin are still missed (listed) |
 
 A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
@@ -60,8 +60,16 @@ Release 1.2, the head of main, is not signed off. It mends three faults
 first-shot bound counted from the cutter's take rather than the lane's pop,
 and a scan enable that no mode timed. The first-shot bound is missed (45
 cycles from the pop against 12) and listed in `signoff/pending`. Its RTL
-(commit d3baa73) has no layout of its own yet: a run from an empty `build/`
-is in progress, and none of its sign-off checks has run.
+(commit d3baa73) was laid out once from an empty `build/`, with both
+revisions built and signed off by `make -j2 signoff` (flow at commit
+aa2fc41, runs/sweep.rst). Revision A ends `SIGNOFF FAIL fracture_engine (not
+signed off): 27 passed; failed: slack, electrical, rebuilt; not applicable:
+lock, frozen, levels, record`: setup -0.411 ns at 69 endpoints, hold
+-0.005 ns at one endpoint, five slew pins and one capacitance pin, and views
+that differ from release 1.1's committed ones. The project's clock check
+misses its insertion and skew bars (2.758 ns and 0.726 ns), the first-shot
+run fails as listed, and the `scan_enable` check passes. These misses stand
+in `signoff/pending`. Revision B's verdict is under Release 1.2 below.
 
 ### Release 1.2
 
@@ -100,9 +108,37 @@ together ([runs/sweep.rst](runs/sweep.rst)).
   lane's 13 trapezoids, the register port's timing across resets and slow
   clocks, the narrow figure and touching edges).
 
+The layout run of commit d3baa73 (figures of revision A at sign-off unless
+marked; release 1.1 is the run of commit 03818a6):
+
+| Figure | Release 1.2 run | Release 1.1 |
+|---|---|---|
+| Setup at slow, `func` | -0.411 ns, 69 of 17,050 endpoints (B: -0.422 ns, 71) | +0.022 ns |
+| Hold at fast | -0.005 ns, 1 endpoint (B: passes) | +0.031 ns |
+| Slew and capacitance | 5 slew pins, 1 capacitance pin (B: 2 slew pins) | pass |
+| `scan_enable` to 8,297 SCE pins in shift | setup +16.550 ns at slow, hold +0.464 ns at fast | not timed |
+| `clk_core` insertion and skew, project's check at slow | 2.033 to 2.758 ns, 0.726 ns | 1.879 to 2.647 ns, 0.769 ns |
+| `clock_power_mw` (goal 29 mW) | 21.35 | 22.10 |
+| `power_mw` | 67.85 | 68.71 |
+| Port-register skew at slow (bar 0.5 ns) | 0.420 ns | 0.234 ns |
+| Clock-pin slew at typical (bar 150 ps) | 78 ps | 78 ps |
+| Placed cells, logic cells | 54,476, 34,822 | 53,224 |
+| Cell area, utilization | 0.958 mm2, 43.0% | 0.932 mm2 |
+| Static IR drop | 0.067% | 0.099% |
+| DRC, LVS, antenna, routing | pass | pass |
+| Revision B's cells moved | 4 of 54,476, `check_revb` PASS | 0 of 53,224 |
+
 Open in release 1.2:
 
-- Layout and sign-off of both revisions on the RTL of commit d3baa73.
+- Sign-off of the layout: setup at slow in both revisions, one hold
+  endpoint at fast and the slew and capacitance pins in revision A, two
+  slew pins in revision B, each in `signoff/pending` with its figure. The
+  worst setup paths are the active-edge updater's pass-end logic and the
+  edge sorter's walk loop, which lost about 0.8 ns at placement against
+  release 1.1 although the sorter's RTL did not change; the routed passes
+  size cells only and cannot recover them. The views, pictures and
+  sign-off record stay release 1.1's until release 1.2 signs off; the run's
+  own picture is `doc/images/layout_run_d3baa73.png`.
 - The first-shot bound: 45 cycles from the pop against 12 (`first_shot_bound`
   in `signoff/pending`). Meeting it needs both divisions off the path from
   the pop, which is a change of the lane's architecture.
@@ -412,8 +448,8 @@ Known weaknesses, listed and not yet mended:
 
 These are release 1.0's layout figures; release 1.1's are under Release 1.1
 above and in `runs/signoff.csv`. The rows marked "head" are the RTL and
-testbench figures of the head of main (commit d3baa73), whose layout has not
-been run. Revision A and B columns are the sign-off
+testbench figures of the head of main (commit d3baa73), whose layout
+figures are under Release 1.2. Revision A and B columns are the sign-off
 figures of the run of commit fa3c64c (release runs at 979bafa, b91890b and
 3dcef7f); the placed figure is the same run's stage after the tree and its
 repair. The last three rows are release 1.1's targets, read on release 1.0's
