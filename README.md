@@ -395,7 +395,9 @@ Known weaknesses, listed and not yet mended:
   (`sram_clocks.tcl`), the closing and settle stages repeat each other's
   make rules, and the clock census repeats the clock check's loading of
   views and extraction (`scripts/clock_census.tcl`,
-  `scripts/clock_tree_check.tcl`, `post_load.tcl`).
+  `scripts/clock_tree_check.tcl`, `post_load.tcl`). Release 1.2's
+  `scripts/scan_enable_check.tcl` repeats the same loading and extraction
+  block (the `duplicates` tool's report against commit ee28d11).
 - Setup repair on the routed database sizes cells only. With the global
   router's callbacks live, pin swaps, buffer removal and sizing each stopped
   OpenROAD with signal 11 until an incremental route was opened, and setup
