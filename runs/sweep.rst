@@ -191,3 +191,24 @@ outputs of the stages that read ``eco_route.tcl`` were touched, rather than
 routed again. The layout picture of this run is
 ``doc/images/layout_run_d3baa73.png``.
 
+
+Sign-off of the run of commit d3baa73, by ``make -j2 signoff`` with
+``--record`` (revision B built by its ECO on revision A's final database,
+``check_revb`` PASS with 4 of 54,476 cells moved):
+
+- Revision A: ``SIGNOFF FAIL fracture_engine (not signed off): 27 passed;
+  failed: slack, electrical, rebuilt; not applicable: lock, frozen, levels,
+  record``. Setup -0.411 ns at slow in ``func`` at 69 of 17,050 endpoints
+  (``u_active_edge_updater.candidate_y_start[16]`` to ``carried_writes[0]``),
+  hold -0.005 ns at fast at one endpoint (``write_fifo[250]`` to a table
+  bank's ``A_DIN[34]``), slew at 5 pins and capacitance at one
+  (``window_valid[1]``, 443.8 fF), and views that differ from release 1.1's.
+  DRC (1,777 s), LVS, IR drop (0.067%), routing, antennas, equivalence,
+  ``rtl``, ``gatesim``, bench, coverage, mutants and faults pass; clock power
+  21.35 mW, block power 67.85 mW.
+- Project's checks on revision A's final database: the clock check fails at
+  ``clk_core`` 2.033 to 2.758 ns (mean 2.317 ns) and skew 0.726 ns, with
+  clock-pin slew 0.120 ns and ``clk_reg`` skew 0.261 ns within their bars;
+  the ``scan_enable`` check passes on 8,297 SCE pins (setup +16.550 ns at
+  slow, hold +0.464 ns at fast); the first-shot run reads 45 cycles and fails
+  against 12.
