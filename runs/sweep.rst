@@ -212,3 +212,9 @@ Sign-off of the run of commit d3baa73, by ``make -j2 signoff`` with
   the ``scan_enable`` check passes on 8,297 SCE pins (setup +16.550 ns at
   slow, hold +0.464 ns at fast); the first-shot run reads 45 cycles and fails
   against 12.
+- Revision B: ``SIGNOFF FAIL fracture_engine_revb (not signed off): 27
+  passed; failed: slack, electrical, rebuilt; not applicable: lock, levels,
+  faults, record``. Setup -0.422 ns at 71 endpoints on the same path, hold
+  +0.031 ns, slew at 2 pins, die 4,012,800 um2, clock power 21.35 mW; its
+  ``scan_enable`` check passes (setup +16.564 ns at slow, hold +0.461 ns at
+  fast).

@@ -69,7 +69,11 @@ lock, frozen, levels, record`: setup -0.411 ns at 69 endpoints, hold
 that differ from release 1.1's committed ones. The project's clock check
 misses its insertion and skew bars (2.758 ns and 0.726 ns), the first-shot
 run fails as listed, and the `scan_enable` check passes. These misses stand
-in `signoff/pending`. Revision B's verdict is under Release 1.2 below.
+in `signoff/pending`. Revision B, built by its ECO on that revision A
+(`check_revb` PASS, 4 of 54,476 cells moved), ends `SIGNOFF FAIL
+fracture_engine_revb (not signed off): 27 passed; failed: slack, electrical,
+rebuilt; not applicable: lock, levels, faults, record` (setup -0.422 ns, two
+slew pins), and its `scan_enable` check passes.
 
 ### Release 1.2
 
