@@ -97,6 +97,9 @@ module active_edge_updater (
     logic [17:0] candidate_y_end;
     logic [1:0]  candidate_slope;
     logic        candidate_current;
+    logic        candidate_apart;
+    logic        candidate_current_next;
+    logic        candidate_below_minimum;
     logic [18:0] candidate_compare [3];
     logic [19:0] candidate_intercept;
     logic        candidate_load;
@@ -565,7 +568,65 @@ module active_edge_updater (
     assign previous_start = old_entry[80:72];
 
     assign candidate_mine = candidate_valid && !list_done;
-    assign candidate_current = (candidate_y_start == event_y);
+    // candidate_current comes from a register that holds candidate_y_start != event_y
+    // (low at reset, when both are 0). It takes the compare of both values' next values, with the compares made on
+    // registers and the late controls (candidate_load, polygon_start, pass_end)
+    // only selecting among them, which keeps an 18-bit compare off the merge
+    // loop. The testbench build asserts the equality.
+    always_comb begin
+        logic new_at_pending;
+        logic new_at_minimum;
+        logic held_at_pending;
+        logic held_at_minimum;
+        logic new_at_next_event;
+        logic held_at_next_event;
+        new_at_pending = (new_head_y_start == pending_y_end);
+        new_at_minimum = (new_head_y_start == minimum_y_end);
+        held_at_pending = (candidate_y_start == pending_y_end);
+        held_at_minimum = (candidate_y_start == minimum_y_end);
+        // next_event_y is candidate_y_start when the candidate is below the minimum
+        new_at_next_event = candidate_below_minimum
+                          ? (new_head_y_start == candidate_y_start)
+                          : (pending_lower ? new_at_pending : new_at_minimum);
+        held_at_next_event = candidate_below_minimum
+                           || (pending_lower ? held_at_pending : held_at_minimum);
+        if (candidate_load) begin
+            if (polygon_start) begin
+                candidate_current_next = (new_head_y_start == candidate_y_start);
+            end else if (pass_end && !polygon_end) begin
+                candidate_current_next = new_at_next_event;
+            end else begin
+                candidate_current_next = (new_head_y_start == event_y);
+            end
+        end else begin
+            if (polygon_start) begin
+                candidate_current_next = 1'b1;
+            end else if (pass_end && !polygon_end) begin
+                candidate_current_next = held_at_next_event;
+            end else begin
+                candidate_current_next = candidate_current;
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_apart <= 1'b0;
+        end else begin
+            candidate_apart <= !candidate_current_next;
+        end
+    end
+
+    assign candidate_current = !candidate_apart;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    current_flag : assert property (@(posedge clk) disable iff (!rst_n)
+        candidate_current == (candidate_y_start == event_y))
+        else $error("registered candidate compare differs: candidate_y_start %0d event_y %0d flag %0d",
+                    candidate_y_start, event_y, candidate_current);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
     assign candidate_usable = candidate_mine && candidate_current;
     assign candidate_settled = list_done || (candidate_valid && !candidate_current);
     assign queue_space = (write_count != 3'd4);
@@ -896,9 +957,11 @@ module active_edge_updater (
     assign pending_lower = pending_valid && (pending_y_end < minimum_y_end);
     assign minimum_now = pending_lower ? pending_y_end : minimum_y_end;
 
+    assign candidate_below_minimum = candidate_mine && (candidate_y_start < minimum_now);
+
     always_comb begin
         next_event_y = minimum_now;
-        if (candidate_mine && (candidate_y_start < minimum_now)) begin
+        if (candidate_below_minimum) begin
             next_event_y = candidate_y_start;
         end
     end

@@ -159,6 +159,8 @@ module edge_sorter (
     logic [7:0]  start_slot;
     logic [63:0] start_record;
     logic [63:0] walk_record;
+    logic [63:0] walk_hold;
+    logic        walk_held;
     logic [7:0]  walk_link;
     logic [7:0]  current_link;
     logic        walk_advance;
@@ -412,10 +414,14 @@ module edge_sorter (
     end
 
     // compare against the entry just read
+    // The entry is held for the updater's cycle that follows, and the walk decides
+    // there on the held copy, so that the 38-bit compare starts from a register and
+    // not from the capture's bank select. The next read still goes out in the
+    // sorter's own cycle, from the captured link.
     assign walk_record = capture[next_slot[7:6]];
     assign walk_link = event_link(walk_record);
     assign current_link = event_link(current_record);
-    assign walk_advance = (event_key(new_record) >= event_key(walk_record));
+    assign walk_advance = (event_key(new_record) >= event_key(walk_hold));
 
     // new entry and the relinked entry in front of it
     always_comb begin
@@ -480,6 +486,8 @@ module edge_sorter (
             current_record <= '0;
             next_slot <= 8'd0;
             next_is_tail <= 1'b0;
+            walk_hold <= '0;
+            walk_held <= 1'b0;
             list_valid <= 1'b0;
         end else begin
             case (engine_state)
@@ -519,15 +527,22 @@ module edge_sorter (
                 end
                 ENGINE_COMPARE: begin
                     if (!event_phase) begin
+                        walk_hold <= walk_record;
+                        walk_held <= 1'b1;
+                    end else if (walk_held) begin
+                        // Decide in the updater's cycle. A write that follows
+                        // goes out in the next sorter cycle, as when deciding
+                        // one cycle earlier.
+                        walk_held <= 1'b0;
                         if (walk_advance) begin
                             current_slot <= next_slot;
-                            current_record <= walk_record;
+                            current_record <= walk_hold;
                             if (next_is_tail) begin
                                 engine_mode <= MODE_AFTER;
                                 engine_state <= ENGINE_WRITE;
                             end else begin
-                                next_slot <= event_link(walk_record);
-                                next_is_tail <= (event_link(walk_record) == tail_slot);
+                                next_slot <= event_link(walk_hold);
+                                next_is_tail <= (event_link(walk_hold) == tail_slot);
                             end
                         end else begin
                             engine_mode <= MODE_BETWEEN;
