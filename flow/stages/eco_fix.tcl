@@ -65,6 +65,19 @@ foreach net [$block getNets] {
 # constant and their nets switch between modes. Timing is repaired under the mode's own constraints.
 remove_fillers
 global_route -start_incremental
+
+# Drive the nets that the route took round an SRAM (detours.tcl)
+# The global route stage drives the detours that it finds, then routes again, and that last route
+# can detour other nets. On the run of commit 034a351 ten such nets reached the routed database, among
+# them _29553_ (a22oi_1 _64643_, 2,325 um of guides for 113 um of pins, 6.1 ns of slew) and
+# net32488 (buf_1 rebuffer32489, 2,678 um), on the two worst setup paths (-3.835 and -1.445 ns).
+# Setup repair cannot buffer them on the routed database (RSZ-0075), so the functional pass and
+# the last pass give each such net's weak driver a strong one from the guides, as that stage does;
+# the changed nets are rerouted below.
+if {$mode in {func last}} {
+    source [file join $stage_dir detours.tcl]
+    drive_detoured_nets $detour_min_length $detour_ratio $detour_extra $detour_buffer $detour_inverter
+}
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 if {$mode eq "func"} {

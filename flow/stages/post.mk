@@ -78,7 +78,7 @@ $(POST_BUILD)/final.odb: $(POST_BUILD)/11_fill.odb $(POST_STAGES)/final.tcl
 # Each mode is repaired under its own constraints on the flow's extraction, functional mode first,
 # then shift hold, then functional setup by sizing and functional hold again, then the closing pass
 # below, and final_eco reissues the database, DEF and netlist from the result.
-$(POST_BUILD)/12_eco_func.odb: $(POST_BUILD)/final.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl
+$(POST_BUILD)/12_eco_func.odb: $(POST_BUILD)/final.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl $(POST_STAGES)/detours.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=final,final_extract)
 	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=final POST_ECO_OUTPUT=12_eco_func POST_ECO_MODE=func,12_eco_func)
@@ -88,7 +88,8 @@ $(POST_BUILD)/12_eco.odb: $(POST_BUILD)/12_eco_func.odb $(POST_STAGES)/eco_fix.t
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco_func,12_eco_func_extract)
 	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco_func POST_ECO_OUTPUT=12_eco POST_ECO_MODE=shift,12_eco)
 
-$(POST_BUILD)/12_eco_last.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl $(POST_STAGES)/sram_pins.tcl
+$(POST_BUILD)/12_eco_last.odb: $(POST_BUILD)/12_eco.odb $(POST_STAGES)/eco_fix.tcl $(POST_STAGES)/extract.tcl $(POST_STAGES)/sram_pins.tcl \
+		$(POST_STAGES)/detours.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_eco,12_eco_extract)
 	@$(call POST_RUN,eco_fix,POST_ECO_INPUT=12_eco POST_ECO_OUTPUT=12_eco_last POST_ECO_MODE=last,12_eco_last)
