@@ -51,7 +51,7 @@ $(REVB_BUILD)/2_outline_final.odb: $(REVB_BUILD)/2_outline_route.odb $(POST_STAG
 		|| { tail -20 $(REVB_BUILD)/2_outline_final.log; exit 1; }; tail -1 $(REVB_BUILD)/2_outline_final.log
 
 # Repair each mode on the extracted parasitics, then reroute and fill
-$(REVB_BUILD)/3_repair_func.odb: $(REVB_BUILD)/2_outline_final.odb $(POST_STAGES)/eco_size.tcl
+$(REVB_BUILD)/3_repair_func.odb: $(REVB_BUILD)/2_outline_final.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/detours.tcl
 	@echo "Running $@"
 	@$(call REVB_STAGE,3_repair_func,ECO_MODE=func ECO_INPUT=2_outline_route ECO_OUTPUT=3_repair_func ECO_PARASITICS=parasitics ECO_ROUTED=2_outline_final,eco_size)
 

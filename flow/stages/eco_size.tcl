@@ -86,6 +86,15 @@ remove_fillers
 # first cell that it changed, on revision A's database of commit 0e6b0db; the routed ECO of revision
 # A opens one in the same way. The route stage reroutes the touched nets afterwards.
 global_route -start_incremental
+
+# Drive the nets that the previous route took round an SRAM (detours.tcl), as the routed ECO does
+# The previous pass's reroute can detour a net that it gave a new cell: on the run of commit d3baa73
+# the settle pass's hold cell hold33480 was fed by a221oi_1 _47496_ over such a net, and sign-off
+# read 2.87 ns of slew on it. The changed nets are rerouted with the others.
+if {$mode eq "func"} {
+    source [file join $stage_dir detours.tcl]
+    drive_detoured_nets $detour_min_length $detour_ratio $detour_extra $detour_buffer $detour_inverter
+}
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.02}]
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 if {$mode eq "func" && $clock_round == 1 && $clock_balance} {

@@ -112,7 +112,7 @@ $(POST_BUILD)/12_clock_route.odb: $(POST_BUILD)/12_clock.odb $(POST_STAGES)/eco_
 # functional session first trims the clock tree's buffers by drive strength (clock_route_trim.tcl).
 $(POST_BUILD)/13_close_func.odb: $(POST_BUILD)/12_clock_route.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
 		$(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_route_trim.tcl $(POST_STAGES)/clock_trim.tcl \
-		$(POST_COMMON)
+		$(POST_STAGES)/detours.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=12_clock_route,12_clock_route_extract)
 	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=12_clock_route ECO_OUTPUT=13_close_func ECO_PARASITICS=12_clock_route_parasitics ECO_ROUTED=12_clock_route ECO_CLOCK=1,13_close_func)
@@ -130,7 +130,7 @@ $(POST_BUILD)/13_close.odb: $(POST_BUILD)/13_close_shift.odb $(POST_STAGES)/eco_
 # them: the clock pins' slew, then sizing and hold repair in each mode, then a route of the touched
 # nets. The tree is not trimmed again, so that the trim's goal is taken once.
 $(POST_BUILD)/14_settle_func.odb: $(POST_BUILD)/13_close.odb $(POST_STAGES)/eco_size.tcl $(POST_STAGES)/extract.tcl \
-		$(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_balance.tcl $(POST_COMMON)
+		$(POST_STAGES)/sram_clocks.tcl $(POST_STAGES)/clock_balance.tcl $(POST_STAGES)/detours.tcl $(POST_COMMON)
 	@echo "Running $@"
 	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=13_close,13_close_extract)
 	@$(call POST_RUN,eco_size,ECO_MODE=func ECO_INPUT=13_close ECO_OUTPUT=14_settle_func ECO_PARASITICS=13_close_parasitics ECO_ROUTED=13_close ECO_CLOCK=2,14_settle_func)
