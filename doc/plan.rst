@@ -190,10 +190,18 @@ Walks
 
 Both lists are linked lists spread over four SRAM banks. A walk step takes two
 ``clk_core`` cycles. In the first, one bank is read and its output is
-registered beside the bank's pins. In the second, the key is compared and the
-next bank and index are chosen and presented to the SRAM address pins. No
-logic may sit between the SRAM data pins and the capture register, because
-the SRAM's clock-to-output uses most of the cycle (see Sizes and margins).
+registered beside the bank's pins. In the second, the next bank and index
+are taken from the registered entry's link and presented to the SRAM address
+pins. No logic may sit between the SRAM data pins and the capture register,
+because the SRAM's clock-to-output uses most of the cycle (see Sizes and
+margins). The event-list walk reads the linked entry whether or not it
+advances, holds the registered entry for one more cycle and compares its key
+in the cycle that follows, the other walk's phase, so that the compare
+starts from a register and not from the bank select; its decision only
+chooses where the new edge is linked, and a write that follows goes out in
+the sorter's next cycle as before. The active-edge walk keeps the compare of
+its candidate's y start with the current event in a register, updated from
+the next values of both.
 
 A walk uses its bank group only in alternate cycles, so two walks share each
 group on opposite phases. On the event list, the edge sorter builds polygon

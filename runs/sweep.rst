@@ -218,3 +218,104 @@ Sign-off of the run of commit d3baa73, by ``make -j2 signoff`` with
   +0.031 ns, slew at 2 pins, die 4,012,800 um2, clock power 21.35 mW; its
   ``scan_enable`` check passes (setup +16.564 ns at slow, hold +0.461 ns at
   fast).
+
+A second settle pass on that run's database (a scratch session in its
+worktree, ``eco_size.tcl`` in each mode on the extraction of ``14_settle``
+and ``eco_route.tcl``, outputs named ``15_touch``) took hold at fast from
+-0.005 to +0.027 ns and the capacitance miss away on the flow's extraction of
+its route, left setup at -0.412 ns, and kept two slew misses, both on one net:
+a221oi_1 ``_47496_`` feeding the settle pass's hold cell ``hold33480``
+(2.59 ns against 2.51 ns), a net that the settle route had taken round an
+SRAM. No pass of the flow drove such nets on the routed database.
+
+Closure of the sweep change
+---------------------------
+
+Two compares left the loops on which the run of commit d3baa73 missed
+setup (commit 034a351; both changes leave every cycle at the block's ports
+as it was, and the front-end unit test's cycle figures are identical):
+
+- Active-edge updater. ``candidate_y_start == event_y`` (18 bits) sat ahead
+  of the merge choice, ``pass_end`` and the write queue's count. The compare
+  is now a register, loaded with the compare of both values' next values;
+  those compares are made on registers, and ``candidate_load``,
+  ``polygon_start`` and ``pass_end`` only select among them. The register
+  holds the inequality, so that its reset value is low like every other
+  register of the unit: a bench build whose first reset had no falling edge
+  left a register with a high reset value unset, and the new assertion
+  ``current_flag`` fired on the first version. The assertion holds the
+  register equal to the compare in every bench run.
+- Edge sorter. The walk's 38-bit key compare started from the capture's bank
+  select and ended on the 64 enables of ``current_record`` in one cycle. The
+  walk now holds the captured entry (``walk_hold``) in its own cycle and
+  decides in the updater's cycle that follows; the next link is read in the
+  sorter's cycle as before, and a write that follows goes out in the same
+  sorter cycle, so the bank accesses are unchanged (specification, Walks).
+
+``make bench`` on commit 034a351: bench 16 of 16, coverage, mutants (the four
+listed survivors) and faults 6 of 6 pass.
+
+The run of commit 034a351 started from an empty ``build/`` (``make -j2
+signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``).
+Timing repair after the tree read +0.042 ns, against -0.712 ns in the run
+of commit d3baa73, and the sorter's walk loop held 229 cells against 2,672.
+The global route stage, however, ended at -3.133 ns: its last route took
+ten nets round an SRAM after its detour step had driven the ones it found
+(guides 590 to 2,678 um for pins 113 to 386 um apart), and two of them
+carried the worst paths at the ``final`` stage: a22oi_1 ``_64643_`` with
+6.1 ns of slew into ``address_queue[0]`` (-3.835 ns) and buf_1
+``rebuffer32489`` with 3.9 ns into ``address_queue[14]`` (-1.445 ns). The
+routed ECO's functional pass repaired to -1.942 ns and stopped there, since
+buffering fails on the routed database (RSZ-0075 on those drivers). The run
+was stopped in the last pass and the routed passes were given the global
+route stage's driver step on the routed guides: ``eco_fix.tcl``'s
+functional and last passes (commit 95e1de8) and ``eco_size.tcl``'s
+functional session, which the closing pass, the settle pass and revision B's
+ECO run (commit d26419f). The worktree was moved to each commit, make
+rebuilt from ``12_eco_func`` on, and no stage before it reads the changed
+files, so the result is that of a run of commit d26419f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (run of commit 034a351, routed passes at d26419f)
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - tree (``7_cts``)
+     - -2.153
+     - -0.373 (fast -0.167)
+     -
+   * - timing repair (``8_repair_timing``)
+     - +0.042
+     - +0.164 (fast +0.050)
+     -
+   * - global route, repaired (``9_global_route``)
+     - -3.133
+     - -0.170 (fast -0.293)
+     - 0 overflow; 21 slew, 6 capacitance misses
+   * - detailed route, fill (``final``), flow's extraction
+     - -3.835
+     - -0.133 (fast -0.248)
+     - 23 slew, 6 capacitance misses
+   * - routed ECO, functional pass (``12_eco_func``)
+     - -2.148 (before its reroute)
+     - +0.073 (fast +0.030)
+     - ten detoured nets driven: 5 drivers resized, 5 buffers
+   * - routed ECO, last pass (``12_eco_last``)
+     - -0.414 before, -0.020 after repair
+     - +0.081 (fast +0.030)
+     - five more detoured nets driven
+   * - closing pass (``13_close_func``), after the clock route and trim
+     - -0.280 before, +0.011 after repair
+     - +0.061 (fast +0.030)
+     - no detoured net left
+   * - settle pass (``14_settle_func``)
+     - +0.005
+     - +0.043 (fast +0.030)
+     - one driver resized
+   * - ``final_eco``, flow's extraction
+     - +0.002
+     - +0.043 (fast +0.029)
+     - 0 slew, 0 capacitance misses
