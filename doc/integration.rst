@@ -162,14 +162,15 @@ latencies in their arcs, so the chip's tree should take the block's clock
 ports early by about that much when it balances the block against its
 neighbours.
 
-Release 1.1 rebuilds the clock tree. Each clock port drives one root buffer
+Release 1.1 rebuilt the clock tree. Each clock port drives one root buffer
 beside its pin, so the chip's tree sees a single input. The views of revision
-A under ``views/rev_a``, written by the run of commit 03818a6 (each corner's
-view from a session with that corner alone), give these figures; revision
-B's views carry the same clock ports. The project's clock check on the same
-routed database reads the ``clk_core`` registers at 1.9 to 2.7 ns at slow
-(``runs/signoff.rst``), so the chip's tree should take the ports early by
-about 2.2 ns rather than release 1.0's 4 ns.
+A under ``views/rev_a``, written by release 1.2's run of commit 034a351 (each
+corner's view from a session with that corner alone), give these figures;
+revision B's views carry the same clock ports. The project's clock check on
+the same routed database reads the ``clk_core`` registers at 1.974 to
+2.864 ns at slow, 2.278 ns on average (``runs/sweep.rst``), so the chip's
+tree should take the ports early by about 2.3 ns rather than release 1.0's
+4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -182,33 +183,33 @@ about 2.2 ns rather than release 1.0's 4 ns.
      - Release 1.0 pin capacitance (pF)
    * - ``clk_core``
      - slow
-     - 0.0295
-     - 1.416 to 2.447
+     - 0.0272
+     - 1.703 to 2.658
      - 0.3169
    * - ``clk_core``
      - typical
-     - 0.0292
-     - 0.911 to 1.685
+     - 0.0271
+     - 1.118 to 1.763
      - 0.2864
    * - ``clk_core``
      - fast
-     - 0.0291
-     - 0.603 to 1.230
+     - 0.0273
+     - 0.782 to 1.238
      - 0.2561
    * - ``clk_reg``
      - slow
-     - 0.0146
-     - 2.218 to 2.400
+     - 0.0116
+     - 2.112 to 2.329
      - 0.0585
    * - ``clk_reg``
      - typical
-     - 0.0133
-     - 1.356 to 1.476
+     - 0.0106
+     - 1.305 to 1.446
      - 0.0533
    * - ``clk_reg``
      - fast
-     - 0.0120
-     - 0.898 to 0.980
+     - 0.0096
+     - 0.854 to 0.965
      - 0.0481
 
 The upstream must hold ``vertex_valid`` and ``vertex_data`` until the
@@ -247,8 +248,7 @@ count whose first synthesis lay nearest the planned 30,000 cells. On the
 testbench's workload it sends 778 shots per 1,000 ``clk_core`` cycles, which
 meets the specification's goal of at least 475 for one lane. On combs the
 front end sets this rate, so a second lane does not raise it. The views
-under ``views/`` are release 1.1's, built from an earlier RTL with the same
-ports; the views of the current RTL come with its layout.
+under ``views/`` are release 1.2's, built from the current RTL.
 
 Power
 -----
