@@ -583,3 +583,23 @@ diagnosis and the fix.
      - 0 router, DRC pass
      - 0.958
      - sweep.rst (clock check: 2.033 to 2.758 ns, skew 0.726 ns)
+   * - release 1.2, two compares off the walk loops, empty ``build/``; the routed ECO's functional pass ended at -1.942 ns and the run was stopped in its last pass
+     - 034a351
+     - routed ECO, functional pass (``12_eco_func``)
+     - -3.835 (``final``)
+     - -
+     - -0.248 (fast, ``final``)
+     - 0
+     - 0 router
+     - -
+     - sweep.rst (ten nets detoured round an SRAM by the global route's last route)
+   * - the same, routed passes drive detoured nets (worktree moved to 95e1de8 and d26419f; make rebuilt from ``12_eco_func``)
+     - 034a351
+     - sign-off of both revisions; release runs at 5a0e3c5 pass
+     - +0.002 (sign-off; B +0.002)
+     - 0
+     - +0.029 (fast; B +0.031)
+     - 0
+     - 0 router, DRC pass
+     - 0.957
+     - sweep.rst (clock check: 1.974 to 2.864 ns, skew 0.891 ns)

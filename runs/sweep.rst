@@ -319,3 +319,41 @@ files, so the result is that of a run of commit d26419f.
      - +0.002
      - +0.043 (fast +0.029)
      - 0 slew, 0 capacitance misses
+
+Sign-off of that run, by the same ``make -j2 signoff`` (revision B built by
+its ECO on revision A's final database, ``check_revb`` PASS with 0 of 54,781
+cells moved):
+
+- Revision A: ``SIGNOFF FAIL fracture_engine (not signed off): 27 passed;
+  failed: slack, electrical; open: rebuilt; not applicable: lock, frozen,
+  levels, record``. ``slack`` and ``electrical`` failed only on the pending
+  rows of the run of commit d3baa73, under which nothing failed (setup
+  +0.002 ns at slow in ``func`` at ``u_active_edge_updater.carried_writes[1]``,
+  hold +0.029 ns at fast at ``u_active_edge_updater.capture[3][34]`` SCD, no
+  slew or capacitance miss), and ``rebuilt`` on release 1.1's views. DRC
+  (1,591 s), LVS, IR drop (0.082% VDD, 0.050% VSS), routing, antennas,
+  ``equiv``, ``rtl``, ``gatesim`` (24 of 24), bench, coverage, mutants and
+  faults pass; clock power 21.68 mW, block power 68.01 mW, 54,781 placed and
+  35,469 logic cells.
+- Project's checks on revision A's final database: the clock check fails at
+  ``clk_core`` 1.974 to 2.864 ns (mean 2.278 ns) and skew 0.891 ns (the same
+  in shift), with clock-pin slew 0.118 ns and ``clk_reg`` 2.260 to 2.488 ns
+  within their bars; the ``scan_enable`` check passes on 8,365 SCE pins
+  (setup +16.815 ns at slow, hold +0.353 ns at fast); the first-shot run
+  reads 45 cycles and fails against 12.
+- Revision B: ``SIGNOFF FAIL fracture_engine_revb (not signed off): 27
+  passed; failed: slack, electrical; open: rebuilt; not applicable: lock,
+  levels, faults, record``, on its stale pending rows and release 1.1's
+  views (setup +0.002 ns, hold +0.031 ns); its ``scan_enable`` check passes
+  (setup +17.131 ns at slow, hold +0.284 ns at fast).
+
+The pending rows were removed and the views, pictures and both records
+committed (commits 4aed8c3 and 5a0e3c5). From the project's checkout at
+commit 5a0e3c5, with ``build/`` pointed at the run's build folder,
+``signoff run signoff/fracture_engine.toml --release --out
+build/signoff/release_a -j 8`` ended ``SIGNOFF PASS fracture_engine: 32
+passed; not applicable: frozen, levels`` and ``signoff run
+signoff/fracture_engine_revb.toml --release --out build/signoff/release_b -j
+6`` ended ``SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable:
+levels, faults``, side by side. The layout picture of the run is
+``doc/images/layout.png`` (revision B: ``doc/images/layout_revb.png``).

@@ -26,8 +26,8 @@ the closure in [runs/closure.rst](runs/closure.rst) and
 | Release | Commit | Release runs (`signoff run ... --release`) | What it changed |
 |---|---|---|---|
 | 1.0 | 3dcef7f (records to bd7fd65) | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The full-size block at one lane, revision A closed by the routed ECO and its closing pass, revision B by its ECO with no cell moved |
-| 1.2 (in work) | head of main, RTL of d3baa73 | not run | A pair's trapezoid runs until one of its edges ends or the pair changes (no sliver from a cut that the figure does not need); the first-shot bound counts from the lane's pop (45 cycles, missed, listed); `scan_enable` is timed to every SCE pin in shift. Laid out once: setup -0.411 ns at sign-off, not signed off |
 | 1.1 | 021fd23 (A), 08c87d0 (B); layout run of 03818a6 | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | The clock network rebuilt for power and insertion delay: one gate per register, a root buffer at each clock port, an own trunk, sized leaves, no balance chains, and the clock tree routed again and trimmed on the routed database. Clock power 22.1 mW from 58.6 mW, `clk_core` insertion 1.879 to 2.647 ns from 3.834 to 4.109 ns; the clock check's insertion and skew bars and the +0.033 ns margin are still missed (listed) |
+| 1.2 | 5a0e3c5 (A and B; README and records after it); layout run of 034a351, routed passes at d26419f | `SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS fracture_engine_revb: 32 passed; not applicable: levels, faults` | A pair's trapezoid runs until one of its edges ends or the pair changes (no sliver from a cut that the figure does not need); the first-shot bound counts from the lane's pop (45 cycles, missed, listed); `scan_enable` is timed to every SCE pin in shift; two compares taken off the walk loops and the routed passes drive detoured nets. Setup +0.002 ns, hold +0.029 ns; the clock check's bars and the +0.033 ns margin are still missed (listed) |
 
 A rebuild of release 1.0 from a clean checkout of commit bd7fd65 with an
 empty `build/` (`make -j2 signoff POST_THREADS=8 PNR_THREADS=8
@@ -52,28 +52,23 @@ on an `rtl` proof that did not finish), none of them started from an empty
 (`clk_core` up to 2.647 ns against 2.0 ns) and its skew bar (0.769 ns
 against 0.300 ns). These misses and the setup and hold margin (+0.022 and
 +0.031 ns against +0.033 ns) are listed in `signoff/pending`. Its release
-runs passed, and the views under [views/](views/), the layout pictures and
-`runs/signoff.csv` are release 1.1's.
+runs passed; its views, layout pictures and `runs/signoff.csv` have since
+been replaced by release 1.2's.
 
-Release 1.2, the head of main, is not signed off. It mends three faults
-(Release 1.2 below): slivers from cuts that a figure does not need, a
-first-shot bound counted from the cutter's take rather than the lane's pop,
-and a scan enable that no mode timed. The first-shot bound is missed (45
-cycles from the pop against 12) and listed in `signoff/pending`. Its RTL
-(commit d3baa73) was laid out once from an empty `build/`, with both
-revisions built and signed off by `make -j2 signoff` (flow at commit
-aa2fc41, runs/sweep.rst). Revision A ends `SIGNOFF FAIL fracture_engine (not
-signed off): 27 passed; failed: slack, electrical, rebuilt; not applicable:
-lock, frozen, levels, record`: setup -0.411 ns at 69 endpoints, hold
--0.005 ns at one endpoint, five slew pins and one capacitance pin, and views
-that differ from release 1.1's committed ones. The project's clock check
-misses its insertion and skew bars (2.758 ns and 0.726 ns), the first-shot
-run fails as listed, and the `scan_enable` check passes. These misses stand
-in `signoff/pending`. Revision B, built by its ECO on that revision A
-(`check_revb` PASS, 4 of 54,476 cells moved), ends `SIGNOFF FAIL
-fracture_engine_revb (not signed off): 27 passed; failed: slack, electrical,
-rebuilt; not applicable: lock, levels, faults, record` (setup -0.422 ns, two
-slew pins), and its `scan_enable` check passes.
+Release 1.2 is signed off: `signoff run ... --release` passes for both
+revisions at commit 5a0e3c5. It mends three faults (Release 1.2 below):
+slivers from cuts that a figure does not need, a first-shot bound counted
+from the cutter's take rather than the lane's pop, and a scan enable that
+no mode timed. Its RTL (commit 034a351) was laid out from an empty
+`build/` and both revisions were built and signed off by `make -j2
+signoff`, with the routed passes at commit d26419f (runs/sweep.rst); its
+views, pictures and `runs/signoff.csv` are committed. The first-shot bound
+(45 cycles from the pop against 12), the project's clock check (`clk_core`
+skew 0.891 ns against 0.300 ns, insertion up to 2.864 ns against 2.0 ns)
+and the slack margin (+0.002 ns setup, +0.029 ns hold against +0.033 ns)
+are missed and listed in `signoff/pending`; review row 47 stays open
+(Release 1.2, Open in release 1.2). The figures in this README come from that run unless a
+section names another.
 
 ### Release 1.2
 
@@ -112,47 +107,94 @@ together ([runs/sweep.rst](runs/sweep.rst)).
   lane's 13 trapezoids, the register port's timing across resets and slow
   clocks, the narrow figure and touching edges).
 
-The layout run of commit d3baa73 (figures of revision A at sign-off unless
-marked; release 1.1 is the run of commit 03818a6):
+- Closure (commits 034a351, 95e1de8, d26419f; [runs/sweep.rst](runs/sweep.rst)).
+  The first layout run missed setup by 0.411 ns on two loops that the
+  change had lengthened. The active-edge updater now keeps the compare of
+  its candidate's y start with the event in a register, and the edge sorter
+  compares a held copy of the walked entry in the cycle after it is read;
+  every cycle at the block's ports is as before. The routed ECO's passes
+  and revision B's ECO now give a strong driver to each net that the last
+  global route took round an SRAM, as the global route stage does for the
+  ones it finds: ten such nets had carried the worst paths of the second
+  run (-3.835 ns at the final stage). The two RTL changes were not reviewed
+  independently; the front-end unit test's cycle figures, the bench's
+  figures and its assertions (among them a new one that holds the
+  updater's register equal to the compare) are unchanged or pass.
 
-| Figure | Release 1.2 run | Release 1.1 |
+The layout run of commit 034a351 (routed passes at commit d26419f; figures
+of revision A at sign-off unless marked; release 1.1 is the run of commit
+03818a6):
+
+| Figure | Release 1.2 | Release 1.1 |
 |---|---|---|
-| Setup at slow, `func` | -0.411 ns, 69 of 17,050 endpoints (B: -0.422 ns, 71) | +0.022 ns |
-| Hold at fast | -0.005 ns, 1 endpoint (B: passes) | +0.031 ns |
-| Slew and capacitance | 5 slew pins, 1 capacitance pin (B: 2 slew pins) | pass |
-| `scan_enable` to 8,297 SCE pins in shift | setup +16.550 ns at slow, hold +0.464 ns at fast | not timed |
-| `clk_core` insertion and skew, project's check at slow | 2.033 to 2.758 ns, 0.726 ns | 1.879 to 2.647 ns, 0.769 ns |
-| `clock_power_mw` (goal 29 mW) | 21.35 | 22.10 |
-| `power_mw` | 67.85 | 68.71 |
-| Port-register skew at slow (bar 0.5 ns) | 0.420 ns | 0.234 ns |
-| Clock-pin slew at typical (bar 150 ps) | 78 ps | 78 ps |
-| Placed cells, logic cells | 54,476, 34,822 | 53,224 |
-| Cell area, utilization | 0.958 mm2, 43.0% | 0.932 mm2 |
-| Static IR drop | 0.067% | 0.099% |
+| Setup at slow, `func` | +0.002 ns (B: +0.002 ns) | +0.022 ns |
+| Hold at fast | +0.029 ns (B: +0.031 ns) | +0.031 ns |
+| Slew and capacitance | pass (B: pass) | pass |
+| `scan_enable` to 8,365 SCE pins in shift | setup +16.815 ns at slow, hold +0.353 ns at fast (B: +17.131 ns, +0.284 ns) | not timed |
+| `clk_core` insertion and skew, project's check at slow | 1.974 to 2.864 ns, 0.891 ns | 1.879 to 2.647 ns, 0.769 ns |
+| `clock_power_mw` (goal 29 mW) | 21.68 | 22.10 |
+| `power_mw` | 68.01 | 68.71 |
+| Port-register skew at slow, `func` (bar 0.5 ns) and shift (bar 1.2 ns) | 0.270 ns, 0.558 ns | 0.234 ns |
+| Clock-pin slew at typical (bar 150 ps) | 85 ps | 78 ps |
+| Placed cells, logic cells | 54,781, 35,469 | 53,224 |
+| Cell area, utilization | 0.957 mm2, 43.0% | 0.932 mm2 |
+| Static IR drop | 0.082% | 0.099% |
 | DRC, LVS, antenna, routing | pass | pass |
-| Revision B's cells moved | 4 of 54,476, `check_revb` PASS | 0 of 53,224 |
+| Revision B's cells moved | 0 of 54,781, `check_revb` PASS | 0 of 53,224 |
+
+Verdicts:
+
+- `make -j2 signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8
+  SIGNOFF_FLAGS=--record`, revision A, in a worktree whose `build/` began
+  empty at commit 034a351 and was moved to commits 95e1de8 and d26419f
+  before the routed ECO (make rebuilt from `12_eco_func` on; no earlier
+  stage reads the changed files): `SIGNOFF FAIL fracture_engine (not signed
+  off): 27 passed; failed: slack, electrical; open: rebuilt; not
+  applicable: lock, frozen, levels, record`. `slack` and `electrical`
+  failed only on their pending rows, under which nothing failed any more,
+  and `rebuilt` on release 1.1's views; the rows were removed and the views
+  committed in commits 4aed8c3 and 5a0e3c5. DRC (1,591 s), LVS, IR, routing, antennas,
+  `equiv`, `rtl`, `gatesim` (24 of 24), bench, coverage, mutants (the four
+  listed survivors) and faults pass.
+- The same target's project checks on revision A: the clock check fails
+  (`clk_core` skew 0.891 ns against 0.300 ns, insertion up to 2.864 ns
+  against 2.0 ns), the `scan_enable` check passes, the first-shot run
+  reads 45 cycles and fails; all three as listed.
+- The same target's revision B, built by its ECO on that revision A
+  (`check_revb` PASS, 0 of 54,781 cells moved, die 4,012,800 um2):
+  `SIGNOFF FAIL fracture_engine_revb (not signed off): 27 passed; failed:
+  slack, electrical; open: rebuilt; not applicable: lock, levels, faults,
+  record`, on its stale pending rows and release 1.1's views as for
+  revision A (setup +0.002 ns, hold +0.031 ns); its `scan_enable` check
+  passes.
+- `--release`, revision A, at commit 5a0e3c5 (views, both records and
+  pending rows of this run committed; run from the project's checkout with
+  `build/` pointed at the run's build folder): `SIGNOFF PASS fracture_engine:
+  32 passed; not applicable: frozen, levels` (`lock` 3 of 3, `rebuilt` 7 of
+  7, `slack` 39 of 39, `electrical` 19 of 19, `gatesim` 24 of 24, faults 6 of
+  6, `record` 18 of 18; DRC on the main deck, the extra deck left out above
+  10,000 cells as the release run states).
+- `--release`, revision B, at commit 5a0e3c5: `SIGNOFF PASS
+  fracture_engine_revb: 32 passed; not applicable: levels, faults` (`frozen`
+  3 of 3, `rebuilt` 7 of 7, `record` 18 of 18).
 
 Open in release 1.2:
 
-- Sign-off of the layout: setup at slow in both revisions, one hold
-  endpoint at fast and the slew and capacitance pins in revision A, two
-  slew pins in revision B, each in `signoff/pending` with its figure. The
-  worst setup paths are the active-edge updater's pass-end logic and the
-  edge sorter's walk loop, which lost about 0.8 ns at placement against
-  release 1.1 although the sorter's RTL did not change; the routed passes
-  size cells only and cannot recover them. The views, pictures and
-  sign-off record stay release 1.1's until release 1.2 signs off; the run's
-  own picture is `doc/images/layout_run_d3baa73.png`.
 - The first-shot bound: 45 cycles from the pop against 12 (`first_shot_bound`
   in `signoff/pending`). Meeting it needs both divisions off the path from
   the pop, which is a change of the lane's architecture.
+- The project's clock check: `clk_core` skew 0.891 ns and insertion up to
+  2.864 ns against 0.300 and 2.0 ns (`clock_tree_check`).
+- The slack margin: setup +0.002 ns and hold +0.029 ns against release 1.0's
+  +0.033 ns (`slack_margin`).
 - Review row 47: a vertex inside a straight side ends its edge and so its
   pair, and gives a shot 1 high. At limits 100/50 the square (0,0), (100,0),
   (100,100), (0,100), (0,1) gives a 100 by 1 shot and a 100 by 99 shot with
   `NARROW_COUNT` 1. The edge sorter could join collinear edges, or the merge
   could carry a pair through an edge that retires where a collinear edge
   starts; the specification, the model and the RTL agree on the present
-  result, so no run fails.
+  result, so no run fails. Not attempted in this release: any RTL change
+  needs a new layout run of about four hours.
 - A sweep in horizontal bands cuts wherever one of a pair's own edges ends.
   The polygon (0,0), (200,0), (200,100), (100,100), (100,101), (0,101) at
   100/50 still gives a 100 by 1 shot at its top, as a narrow figure of the
@@ -375,15 +417,18 @@ Known weaknesses, listed and not yet mended:
   cycles) and catches a write lost there, but the bound of three rests on
   reasoning, not on a proof
   ([runs/walk_registers.rst](runs/walk_registers.rst)).
-- Setup and hold margins are 0.033 ns at sign-off. The flow's extraction
-  and sign-off agree to 1 ps on this run, but any reroute of the routed
-  database moves them by more: the last pass's own reroute took setup from
-  -0.004 to -0.120 ns on the run of commit f7757b9.
+- Setup and hold margins are +0.002 ns and +0.029 ns at sign-off of
+  release 1.2 (worst setup endpoint `u_active_edge_updater.carried_writes[1]`).
+  The flow's extraction and sign-off agree to 1 ps on that run, but any
+  reroute of the routed database moves them by more: the last pass's own
+  reroute took setup from -0.004 to -0.120 ns on the run of commit f7757b9.
 - The detour pass reads the global route's guides, and a later route can
-  detour a net that an earlier one took straight: after its second pass, 24
-  weak drivers on detoured nets were left in the stage's database; the
-  routed ECO's SRAM pin buffers and sign-off show none of them missing a
-  limit.
+  detour a net that an earlier one took straight. The routed ECO's
+  functional and last passes and the functional session of the closing,
+  settle and revision B passes drive the detours left by the route before
+  them (15, 0, 1 and 0 nets on the run of commit 034a351), but a detour made
+  by the settle pass's own reroute is driven by no later pass; sign-off
+  found no slew or capacitance miss on that run.
 - `u_shot_output.banks[1]` faces its pins away from the logic that drives
   them, so its data nets run round the bank's end; the floorplan was not
   changed, and the routed ECO buffers 17 of its pins.
@@ -435,8 +480,11 @@ Known weaknesses, listed and not yet mended:
   (`u_vertex_loader.check_reserved` `SCD`, -0.337 ns) for about 500
   iterations on the run of commit d7b4415, which made the stage take 83
   minutes.
-- Four mutants survive the bench of the head of main (`make bench`, commit
-  c802ad8): the reset of `u_control_registers.counted_malformed` removed,
+  On the run of commit 034a351 its hold repair stayed at -0.325 ns on
+  `u_edge_sorter.free_map[243]` SCD for about 700 iterations (the stage
+  took 46 minutes).
+- Four mutants survive the bench (`make bench` at commits c802ad8 and
+  034a351, and both release runs at commit 5a0e3c5): the reset of `u_control_registers.counted_malformed` removed,
   the reset of `u_active_edge_updater.busy` removed,
   `u_shot_output.bank_write[1]` stuck at 1 in `bank_enable` (the three of
   release 1.0), and the pass-end write condition `flush_first` of the
@@ -452,38 +500,36 @@ Known weaknesses, listed and not yet mended:
 
 ## Targets and results
 
-These are release 1.0's layout figures; release 1.1's are under Release 1.1
-above and in `runs/signoff.csv`. The rows marked "head" are the RTL and
-testbench figures of the head of main (commit d3baa73), whose layout
-figures are under Release 1.2. Revision A and B columns are the sign-off
-figures of the run of commit fa3c64c (release runs at 979bafa, b91890b and
-3dcef7f); the placed figure is the same run's stage after the tree and its
-repair. The last three rows are release 1.1's targets, read on release 1.0's
-rebuilt final database (commit bd7fd65, [runs/clock_power.rst](runs/clock_power.rst)).
+These are release 1.2's figures: the sign-off figures of the run of commit
+034a351 with the routed passes at commit d26419f (release runs at commit
+5a0e3c5), the placed figure that run's stage after the tree and its repair,
+and the project's checks of `make signoff` on revision A's final database.
+Release 1.0's and release 1.1's are under their sections above and in the
+history of `runs/signoff.csv`.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Setup at slow, routed (`func`) | WNS >= 0 | +0.033 ns | +0.033 ns |
-| Hold, every mode and corner | >= 0 | PASS, worst +0.033 ns | PASS, worst +0.033 ns |
-| Placed setup after tree and repair | -0.37 ns at most | +0.061 ns | - |
+| Setup at slow, routed (`func`) | WNS >= 0 | +0.002 ns | +0.002 ns |
+| Hold, every mode and corner | >= 0 | PASS, worst +0.029 ns | PASS, worst +0.031 ns |
+| Placed setup after tree and repair | -0.37 ns at most | +0.042 ns | - |
 | Slew and capacitance | within the views' limits | PASS | PASS |
-| Clock-pin slew at typical | <= 150 ps | 88 ps | 88 ps |
-| Port-register skew | <= 0.5 ns (func), 1.2 ns (shift) | 0.099 ns, 0.094 ns | 0.099 ns, 0.094 ns |
-| Clock skew, project's check at slow | <= 0.3 ns | 0.275 ns | not run on B |
+| Clock-pin slew at typical | <= 150 ps | 85 ps | 85 ps |
+| Port-register skew | <= 0.5 ns (func), 1.2 ns (shift) | 0.270 ns, 0.558 ns | 0.270 ns, 0.558 ns |
+| Clock skew, project's check at slow | <= 0.3 ns | 0.891 ns, missed (listed) | not run on B |
 | Die area | <= 4,180,000 um2 (A), <= 4,012,800 um2 (B) | 4,180,000 | 4,012,800 |
-| Cells moved by the ECO | <= a fifth of A's cells | - | 0 of 58,276 (limit 11,324 in the configuration) |
-| Shot rate on the workload, head | >= 475 per 1,000 cycles | 778 (release 1.0: 527) | same RTL |
-| Lane scaling, head | one lane about half of two | workload 778 against 778 (front-end bound); two-shot rectangles in the back-end unit test 501 against 1,000 | same RTL |
-| First shot after the lane's pop, head | <= 12 cycles | 45 cycles on an idle lane, missed (release 1.0 counted 4 cycles from the take) | same RTL |
-| Logic cells | about 30,000 | 34,427 (58,276 placed) | same netlist |
-| Scan chains | 8 within 10% | 8 of 973 to 974 flops, 2 lockup latches | same |
-| Static IR drop | <= 3% | 0.093% VDD, 0.097% VSS | 0.093% VDD, 0.097% VSS |
-| Power, workload at typical | - | 105.1 mW | 105.1 mW |
+| Cells moved by the ECO | <= a fifth of A's cells | - | 0 of 54,781 (limit 10,956 in the check) |
+| Shot rate on the workload | >= 475 per 1,000 cycles | 778 (release 1.0: 527) | same RTL |
+| Lane scaling | one lane about half of two | workload 778 against 778 (front-end bound); two-shot rectangles in the back-end unit test 501 against 1,000 | same RTL |
+| First shot after the lane's pop | <= 12 cycles | 45 cycles on an idle lane, missed (listed; release 1.0 counted 4 cycles from the take) | same RTL |
+| Logic cells | about 30,000 | 35,469 (54,781 placed) | same netlist |
+| Scan chains | 8 within 10% | 8 of 995 to 996 flops, 2 lockup latches | same |
+| Static IR drop | <= 3% | 0.082% VDD, 0.050% VSS | 0.082% VDD, 0.050% VSS |
+| Power, workload at typical | - | 68.0 mW | 68.0 mW |
 | Global-route overflow, router markers | 0 | 0, 0 | 0, 0 |
 | DRC, LVS | clean, no waiver | PASS (density not checked), LVS PASS | PASS (density not checked), LVS PASS |
-| Clock network power, workload at typical | <= 29 mW | 58.56 mW | not measured |
-| `clk_core` insertion delay, project's check at slow | <= 2.0 ns | 4.109 ns | not run |
-| Single-load buffers in a row, project's check | <= 2 | 23 (`clk_reg`: 27) | not run |
+| Clock network power, workload at typical | <= 29 mW | 21.68 mW | 21.68 mW |
+| `clk_core` insertion delay, project's check at slow | <= 2.0 ns | 2.864 ns, missed (listed) | not run |
+| Single-load buffers in a row, project's check | <= 2 | 2 (`clk_reg`: 2) | not run |
 
 ## Tools
 
