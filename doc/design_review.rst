@@ -17,7 +17,8 @@ from the plan, the scripts and the RTL change before they landed. Rows 47 to
 52 come from the review of the sweep change, in which a pair runs from the
 event at which it forms to the event at which it ends, made independently of
 its writing from the requirements, the plan, the specification, the model and
-the RTL before the layout.
+the RTL before the layout. Row 53 comes from the first layout run of that change;
+its two RTL changes were not reviewed independently.
 
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
@@ -350,4 +351,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - No fault in what held. The faults found are rows 47 to 51.
      - settled
      - ``tb/run.sh``, ``tests/unit/front/run.py`` at ``LANES`` = 1, 2 and 3 with seven seeds, and the model's tests. The extra polygons were scratch cases and are not in the tree.
-
+   * - 53
+     - The first layout run of the sweep change (commit d3baa73) missed setup by 0.411 ns at sign-off. The active-edge updater compared ``candidate_y_start`` with ``event_y`` (18 bits) ahead of the merge choice, ``pass_end`` and the write queue's count, and the edge sorter's walk compared the 38-bit key of the entry just captured, through the capture's bank select, and enabled ``current_record``'s 64 registers in the same cycle; the run's clock skew (0.726 ns) ran against the sorter's path. The routed passes size cells only and left -0.411 ns.
+     - serious
+     - The updater keeps the compare in a register, loaded with the compare of both values' next values, made on registers, with the late controls only selecting (commit 034a351). The sorter holds the captured entry for one cycle and decides in the updater's phase; the next link is still read in the sorter's cycle and a write that follows goes out in the same sorter cycle, so every port cycle is as before (specification, Walks). The routed passes also drive the nets that the last global route detoured round an SRAM (commits 95e1de8, d26419f), which carried the second run's worst paths.
+     - fixed
+     - Run of commit 034a351 (routed passes at d26419f): sign-off setup +0.002 ns and hold +0.029 ns in revision A, +0.002 and +0.031 ns in B; release runs pass at commit 5a0e3c5 (``runs/sweep.rst``). The bench assertion ``current_flag`` holds the register equal to the compare in every run; the front-end unit test's cycle figures are identical to the previous RTL's.

@@ -108,8 +108,8 @@ together ([runs/sweep.rst](runs/sweep.rst)).
   clocks, the narrow figure and touching edges).
 
 - Closure (commits 034a351, 95e1de8, d26419f; [runs/sweep.rst](runs/sweep.rst)).
-  The first layout run missed setup by 0.411 ns on two loops that the
-  change had lengthened. The active-edge updater now keeps the compare of
+  The first layout run (commit d3baa73) missed setup by 0.411 ns on the
+  active-edge updater's merge loop and the edge sorter's walk loop. The active-edge updater now keeps the compare of
   its candidate's y start with the event in a register, and the edge sorter
   compares a held copy of the walked entry in the cycle after it is read;
   every cycle at the block's ports is as before. The routed ECO's passes
@@ -153,9 +153,9 @@ Verdicts:
   applicable: lock, frozen, levels, record`. `slack` and `electrical`
   failed only on their pending rows, under which nothing failed any more,
   and `rebuilt` on release 1.1's views; the rows were removed and the views
-  committed in commits 4aed8c3 and 5a0e3c5. DRC (1,591 s), LVS, IR, routing, antennas,
-  `equiv`, `rtl`, `gatesim` (24 of 24), bench, coverage, mutants (the four
-  listed survivors) and faults pass.
+  committed in commits 4aed8c3 and 5a0e3c5. DRC (1,591 s), LVS, IR,
+  routing, antennas, `equiv`, `rtl`, `gatesim` (24 of 24), bench,
+  coverage, mutants (the four listed survivors) and faults pass.
 - The same target's project checks on revision A: the clock check fails
   (`clk_core` skew 0.891 ns against 0.300 ns, insertion up to 2.864 ns
   against 2.0 ns), the `scan_enable` check passes, the first-shot run
