@@ -562,8 +562,9 @@ stitching with the floorplan check, the scan shift check, the clock-tree
 check on a database without a tree (which must fail), the `scan_enable`
 check on the placed database (every SCE pin timed, and a failure with
 `scan_enable` held), and `signoff run --early` on the placed database. On a
-clean clone with an empty `HOME` it took 19 minutes (commit c452a4a) and
-21 minutes (commit f7ac6b9, beside a sign-off run).
+clean clone with an empty `HOME` it took 19 minutes (commit c452a4a),
+21 minutes (commit f7ac6b9, beside a sign-off run) and 18 minutes 22
+seconds (commit e4b2608, release 1.2's records).
 
 Other targets:
 
