@@ -234,24 +234,80 @@ def split_polygons(words: Iterable[int]):
 # sweep
 
 def polygon_edges(points: Sequence[tuple]) -> list:
-    """Non-horizontal edges of a polygon given as (x, y) points, closing edge included."""
-    edges = []
+    """Sides of a polygon given as (x, y) points, as the block forms them.
+
+    Consecutive steps of the outline, closing step included, that run the
+    same way along one straight line form one edge: a vertex inside a
+    straight side, or a repeated vertex, does not end it. A step of length
+    zero joins the steps on either side of it, and a horizontal step of
+    nonzero length parts them. Horizontal sides give no edge.
+
+    The sides are numbered in the order that the block pushes them, which is
+    the order of the outline, except that a side starting at the first vertex
+    is held to the end. The side that reaches the first vertex is joined to
+    the held side when the two run the same way along one line, and the
+    joined side goes last.
+    """
     count = len(points)
+    steps = []                       # (slope, up) of each step, None for a horizontal step
     for index in range(count):
         first = points[index]
         second = points[(index + 1) % count]
         if first[1] == second[1]:
+            steps.append(None)
             continue
-        low, high = (first, second) if first[1] < second[1] else (second, first)
-        run = high[0] - low[0]
-        if run > 0:
-            slope = SLOPE_45
-        elif run < 0:
-            slope = SLOPE_135
-        else:
+        run = second[0] - first[0]
+        up = second[1] > first[1]
+        if run == 0:
             slope = SLOPE_VERTICAL
-        edges.append(Edge(low[1], high[1], low[0], slope, index))
-    return edges
+        elif (run > 0) == up:
+            slope = SLOPE_45
+        else:
+            slope = SLOPE_135
+        steps.append((slope, up))
+
+    # runs of steps as [first step, last step, slope, up]; a run starts at a vertex
+    # reached only through zero-length steps when it is the first and the outline
+    # starts with no horizontal side
+    runs = []
+    parted = False                   # a horizontal side of nonzero length since the last run
+    leading_flat = False
+    for index, step in enumerate(steps):
+        first = points[index]
+        second = points[(index + 1) % count]
+        if step is None:
+            if first != second:
+                parted = True
+                if not runs:
+                    leading_flat = True
+            continue
+        if runs and not parted and runs[-1][2:] == list(step):
+            runs[-1][1] = index
+        else:
+            runs.append([index, index, step[0], step[1]])
+        parted = False
+    trailing_flat = parted
+
+    def side(first_step, last_step, slope, up):
+        start = points[first_step]
+        end = points[(last_step + 1) % count]
+        low, high = (start, end) if up else (end, start)
+        return low[1], high[1], low[0], slope
+
+    sides = []
+    if runs and leading_flat:
+        sides = [side(*run) for run in runs]
+    elif runs:
+        held = runs[0]
+        later = runs[1:]
+        join = later and not trailing_flat and later[-1][2:] == held[2:]
+        for run in later[:-1] if join else later:
+            sides.append(side(*run))
+        if join:
+            sides.append(side(later[-1][0], held[1], held[2], held[3]))
+        else:
+            sides.append(side(*held))
+    return [Edge(*fields, index) for index, fields in enumerate(sides)]
 
 
 def edge_key_below(new: Edge, old: Edge, y: int) -> bool:

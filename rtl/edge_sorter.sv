@@ -103,6 +103,7 @@ module edge_sorter (
     logic [17:0] previous_x;
     logic [17:0] previous_y;
     logic        closing_pending;
+    logic        finishing;
     logic        front_busy;
     logic        read_issue;
 
@@ -113,7 +114,28 @@ module edge_sorter (
     logic        edge_push;
     logic        edge_pop;
     logic [55:0] edge_new;
+    logic [55:0] edge_push_data;
     logic        edge_horizontal;
+    logic        edge_flat;
+    logic        edge_up;
+    logic        edge_step;
+
+    // side being formed, and the polygon's first side, held to the end
+    logic        side_valid;
+    logic [55:0] side_fields;
+    logic        side_up;
+    logic        side_is_first;
+    logic        side_extends;
+    logic        side_ends;
+    logic        side_started;
+    logic        held_valid;
+    logic [55:0] held_fields;
+    logic        held_up;
+    logic        held_at_start;
+    logic        leading_flat;
+    logic        held_joins;
+    logic [55:0] side_joined;
+    logic [55:0] held_joined;
     logic [17:0] from_x;
     logic [17:0] from_y;
     logic [17:0] to_x;
@@ -201,7 +223,7 @@ module edge_sorter (
     end
 
     // read the vertices of one polygon in order
-    assign front_busy = front_reading || (|read_pipe) || point_valid || closing_pending;
+    assign front_busy = front_reading || (|read_pipe) || point_valid || closing_pending || finishing;
     assign read_issue = front_reading
                      && ({1'b0, edge_count} + 4'(read_pipe[0]) + 4'(read_pipe[1]) + 4'(point_valid) < 4'd3);
     assign polygon_ready = !polygon_in_progress;
@@ -256,14 +278,16 @@ module edge_sorter (
         end
     end
 
-    // form an edge from the previous vertex, or close the polygon
+    // One step of the outline from the previous vertex, or the closing step.
     always_comb begin
         from_x = previous_x;
         from_y = previous_y;
         to_x = closing_pending ? first_x : point_x;
         to_y = closing_pending ? first_y : point_y;
         edge_horizontal = (from_y == to_y);
-        if (from_y < to_y) begin
+        edge_flat = edge_horizontal && (from_x != to_x);
+        edge_up = (from_y < to_y);
+        if (edge_up) begin
             edge_new[55:38] = from_y;
             edge_new[37:20] = to_y;
             edge_new[19:2] = from_x;
@@ -274,7 +298,42 @@ module edge_sorter (
             edge_new[19:2] = to_x;
             edge_new[1:0] = (from_x > to_x) ? 2'd2 : ((from_x < to_x) ? 2'd0 : 2'd1);
         end
-        edge_push = (closing_pending || (point_valid && !point_first)) && !edge_horizontal;
+        edge_step = closing_pending || (point_valid && !point_first);
+    end
+
+    // Steps that run the same way along one line form one side. An open side always
+    // ends at the previous vertex: a zero-length step keeps it open, and a horizontal
+    // step of nonzero length ends it. A first side that starts at the first vertex is
+    // held to the end, where the side that reaches the first vertex joins it when both
+    // run the same way along one line.
+    function automatic logic [55:0] join_sides(input logic [55:0] earlier, input logic [55:0] later,
+                                               input logic up);
+        // along the outline, earlier ends where later starts
+        join_sides = up ? {earlier[55:38], later[37:20], earlier[19:0]}
+                        : {later[55:38], earlier[37:20], later[19:0]};
+    endfunction
+
+    always_comb begin
+        side_extends = side_valid && !edge_horizontal && (edge_new[1:0] == side_fields[1:0])
+                    && (edge_up == side_up);
+        side_ends = edge_step && side_valid && (edge_flat || (!edge_horizontal && !side_extends));
+        side_joined = join_sides(side_fields, edge_new, side_up);
+        held_joins = held_valid && !side_is_first
+                  && (side_fields[1:0] == held_fields[1:0]) && (side_up == held_up);
+        held_joined = join_sides(side_fields, held_fields, side_up);
+
+        // a side that ends is pushed, unless it is the first; after the closing step,
+        // the last side (joined to the first where it can be) and then the first
+        edge_push_data = side_fields;
+        edge_push = side_ends && !(side_is_first && held_at_start);
+        if (finishing) begin
+            edge_push = (side_valid || held_valid) && (edge_count != 3'd4);
+            if (side_valid) begin
+                edge_push_data = held_joins ? held_joined : side_fields;
+            end else begin
+                edge_push_data = held_fields;
+            end
+        end
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -284,6 +343,17 @@ module edge_sorter (
             previous_x <= 18'd0;
             previous_y <= 18'd0;
             closing_pending <= 1'b0;
+            finishing <= 1'b0;
+            side_valid <= 1'b0;
+            side_fields <= 56'd0;
+            side_up <= 1'b0;
+            side_is_first <= 1'b0;
+            side_started <= 1'b0;
+            held_valid <= 1'b0;
+            held_fields <= 56'd0;
+            held_up <= 1'b0;
+            held_at_start <= 1'b0;
+            leading_flat <= 1'b0;
         end else begin
             closing_pending <= point_valid && point_last;
             if (point_valid) begin
@@ -292,7 +362,47 @@ module edge_sorter (
                 if (point_first) begin
                     first_x <= point_x;
                     first_y <= point_y;
+                    side_started <= 1'b0;
+                    leading_flat <= 1'b0;
                 end
+            end
+            if (edge_step) begin
+                if (side_ends && side_is_first && held_at_start) begin
+                    held_valid <= 1'b1;
+                    held_fields <= side_fields;
+                    held_up <= side_up;
+                end
+                if (edge_flat) begin
+                    side_valid <= 1'b0;
+                    if (!side_started) begin
+                        leading_flat <= 1'b1;
+                    end
+                end else if (!edge_horizontal) begin
+                    side_valid <= 1'b1;
+                    side_fields <= side_extends ? side_joined : edge_new;
+                    side_up <= edge_up;
+                    if (!side_extends) begin
+                        side_is_first <= !side_started;
+                        side_started <= 1'b1;
+                        if (!side_started) begin
+                            held_at_start <= !leading_flat;
+                        end
+                    end
+                end
+            end
+            // after the closing step, push the last side and the held first side
+            if (closing_pending) begin
+                finishing <= 1'b1;
+            end else if (finishing && edge_push) begin
+                side_valid <= 1'b0;
+                if (!side_valid || held_joins) begin
+                    held_valid <= 1'b0;
+                end
+                if (!side_valid || held_joins || !held_valid) begin
+                    finishing <= 1'b0;
+                end
+            end else if (finishing && !side_valid && !held_valid) begin
+                finishing <= 1'b0;
             end
         end
     end
@@ -308,7 +418,7 @@ module edge_sorter (
             end
         end else begin
             if (edge_push) begin
-                edge_fifo[edge_write_pointer] <= edge_new;
+                edge_fifo[edge_write_pointer] <= edge_push_data;
                 edge_write_pointer <= edge_write_pointer + 2'd1;
             end
             if (edge_pop) begin

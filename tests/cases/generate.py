@@ -524,6 +524,20 @@ TEETH_AND_BLOCK_SHOTS = [
     [Shot(300, 100, 100, 100), Shot(300, 200, 100, 100)]]
 
 
+# Figures whose straight sides hold vertices that change nothing in the figure:
+# a vertex inside a side, a repeated vertex, several on one side, on vertical,
+# 45-degree and 135-degree sides. Each gives the shots of the figure without them.
+SIDE_VERTEX_SQUARE = [(0, 0), (100, 0), (100, 100), (0, 100), (0, 1)]
+SIDE_VERTEX_SQUARE_SHOTS = [[Shot(0, 0, 100, 100)]]
+SIDE_VERTEX_45 = [(0, 0), (200, 0), (200, 100), (100, 100), (1, 1)]
+SIDE_VERTEX_45_SHOTS = [[Shot(0, 0, 100, 100, SHAPE_BOTTOM_RIGHT), Shot(100, 0, 100, 100)]]
+SIDE_VERTEX_TOP = [(0, 0), (100, 0), (100, 149), (100, 150), (0, 150)]
+SIDE_VERTEX_TOP_SHOTS = [[Shot(0, 0, 100, 75), Shot(0, 75, 100, 75)]]
+SIDE_VERTICES_135 = [(0, 0), (200, 0), (199, 1), (150, 50), (150, 50), (100, 100), (0, 100),
+                     (0, 60), (0, 30)]
+SIDE_VERTICES_135_SHOTS = [[Shot(0, 0, 100, 100), Shot(100, 0, 100, 100, SHAPE_BOTTOM_LEFT)]]
+
+
 def backpressure(seed):
     """shot_ready dropped at every cycle offset, and in random bursts."""
     case = CaseFile("backpressure", seed)
@@ -738,10 +752,35 @@ def pair_runs(case):
     case.counters()
 
 
+def side_vertices(case):
+    """Vertices inside straight sides, from every vertex and in both windings."""
+    case.limits(100, 50)
+    shapes = [("square with a vertex one up its left side", SIDE_VERTEX_SQUARE,
+               SIDE_VERTEX_SQUARE_SHOTS),
+              ("vertex one up a 45-degree side", SIDE_VERTEX_45, SIDE_VERTEX_45_SHOTS),
+              ("vertex one below the top of a vertical side", SIDE_VERTEX_TOP,
+               SIDE_VERTEX_TOP_SHOTS),
+              ("two vertices and a repeated one on a 135-degree side, two on the left side",
+               SIDE_VERTICES_135, SIDE_VERTICES_135_SHOTS)]
+    for name, shape, figures in shapes:
+        for reverse in (False, True):
+            for start in range(len(shape)):
+                case.comment(f"{name}, {'clockwise' if reverse else 'counter-clockwise'}, "
+                             f"from vertex {start}")
+                dx = 500 * start
+                dy = 1000 * int(reverse)
+                case.polygon_expected(shift(rotate_start(wind(shape, reverse), start), dx, dy),
+                                      moved(figures, dx, dy))
+            case.drain()
+        case.counters()
+
+
 def sliver(seed):
-    """Pairs whose edges do not change at an event run through it, at any lane count."""
+    """Pairs whose edges do not change at an event, and vertices inside straight sides,
+    at any lane count."""
     case = CaseFile("sliver", seed)
     pair_runs(case)
+    side_vertices(case)
     case.write_out()
 
 
