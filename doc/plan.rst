@@ -37,7 +37,7 @@ to the value whose first synthesis lies nearest 30,000 cells. That value is 1
    * - Edge sorter
      - ``edge_sorter``
      - 4 x 64x64
-     - Forms the edges, drops horizontal ones and links each edge into the y-ordered event list
+     - Forms one edge per straight side, drops horizontal ones and links each edge into the y-ordered event list
    * - Active-edge updater
      - ``active_edge_updater``
      - 4 x 64x64
@@ -116,7 +116,9 @@ Polygon contract
 A polygon has 3 to 256 vertices, and its last vertex is flagged. The closing
 edge runs from the last vertex back to the first. Every edge runs at 0, 45, 90
 or 135 degrees, which means ``dx == 0``, ``dy == 0`` or ``|dx| == |dy|``. A
-zero-length edge is allowed and is dropped as horizontal. Reserved bits are
+zero-length edge is allowed and is dropped as horizontal. A vertex may lie
+inside a straight side, and a vertex may repeat. Neither changes the figure,
+so neither changes its trapezoids or shots. Reserved bits are
 zero. The polygon must be simple, which means that its edges meet only at
 shared vertices. A polygon that passes through one point twice has touching
 edges.
@@ -133,7 +135,12 @@ at the shot port.
 Sweep
 ~~~~~
 
-Each non-horizontal edge is kept with ``y_start < y_end``, its x at
+The edge sorter forms one edge from each straight side of the outline.
+Consecutive steps that run the same way along one line form one edge, so a
+vertex inside a side or a repeated vertex does not end it, and the steps on
+either side of the first vertex form one edge when the first vertex lies
+inside a side. A horizontal step of nonzero length parts two edges. Each
+non-horizontal edge is kept with ``y_start < y_end``, its x at
 ``y_start`` and its slope code. The events are the distinct values of all
 ``y_start`` and ``y_end``. At each event the edges that end there retire from
 the active-edge table, and the edges that start there are merged in by x at
@@ -209,7 +216,10 @@ k+1 while the active-edge updater reads polygon k. Both lists live in the
 same 256 entries with one free-slot map. The event list is ordered by y
 start, then x start, then slope code. An insertion starts from the previous
 insertion point when the new key is not smaller, because consecutive edges of
-a polygon have nearby y.
+a polygon have nearby y. A side that starts at the first vertex is linked
+last, after the closing step, because the side that reaches the first vertex
+may join it. Its insertion can walk most of the list (129 entries in 262
+cycles is the longest in the front-end unit test).
 
 The active-edge table stores each edge's intercept, which is x for a vertical
 edge, x - y + 2^18 at 45 degrees and x + y at 135 degrees, so that every
@@ -348,11 +358,11 @@ lose a slot.
 The cycles per polygon ``C`` follow from the front-end steps, whose costs
 were measured on the RTL by the front-end unit test (``tests/unit/front``).
 Loading takes one cycle per vertex. Sorting an edge takes 2 to 5 cycles when
-it links without a walk, and about 4.2 + 2.1 cycles per entry stepped when it
+it links without a walk, and about 4.2 + 2.0 cycles per entry stepped when it
 walks. An edge that arrives in an empty edge buffer starts one cycle later
 (two with the bank phase), except for the first edge of a polygon, because
 the sorter registers its start compares a cycle ahead. An event pass costs
-about 4.1 + 0.89 per old entry + 1.97 per insert + 0.10 per retire cycles,
+about 4.2 + 0.89 per old entry + 1.97 per insert + 0.11 per retire cycles,
 fitted over every pass of the unit test. On a wide table whose inserts are
 prefetched, a pass costs 1 + 1 per old entry + 1 per insert. An insert costs
 2 cycles when the event-list walk falls behind, since that walk delivers one
