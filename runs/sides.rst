@@ -1,0 +1,75 @@
+One edge per straight side
+==========================
+
+A vertex inside a straight side split the side into two collinear edges, and
+the sweep ended the side's pair where the lower edge retired. At ``LIMITS``
+0x0032_0064 (M = 100, m = 50) the square (0,0), (100,0), (100,100), (0,100),
+(0,1) gave a 100 by 1 shot and a 100 by 99 shot with ``NARROW_COUNT`` 1. The
+contract allows such vertices and repeated ones, and the specification, the
+model and the RTL all formed one edge from each two consecutive vertices, so
+no run failed (design review, row 47).
+
+The edge sorter now forms one edge from each straight side (commit 21f068e;
+specification, Polygon contract, Sweep and Walks). Its edge formation keeps
+the side being formed in a register and extends it while each step runs the
+same way along the same line, which is the same slope code and the same
+direction in y. A zero-length step leaves the side open, and a horizontal step
+of nonzero length ends it. A first side that starts at the first vertex is held
+until the closing step. The side that reaches the first vertex is then joined
+to it when both run the same way, and the two are pushed as one edge. The
+finish takes up to two more cycles, each waiting for room in the four-entry
+edge buffer. The model's ``polygon_edges`` forms the same sides in the same
+order, which decides the order of edges with equal keys.
+
+Tests
+-----
+
+The sliver run gains four figures, each from every start vertex and in both
+windings, at 100/50, each against its shots given by hand:
+
+- the square above, with a vertex one unit up its left side
+- (0,0), (200,0), (200,100), (100,100), (1,1), with a vertex one unit up a
+  45-degree side, which must give a 100 by 100 triangle and a 100 by 100
+  rectangle
+- (0,0), (100,0), (100,149), (100,150), (0,150), with a vertex one unit below
+  the top of a vertical side, which must give two 100 by 75 shots
+- a figure with two vertices and a repeated one on its 135-degree side and
+  two vertices on its left side
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - RTL of commit 034a351
+     - RTL of commit 21f068e
+   * - ``test=sliver`` at ``LANES`` = 1 and 3
+     - fails, first miss 0x0001_0640_0000_0000 (100 by 1 at (0,0))
+     - passes
+   * - Bench runs of ``tb/run.sh`` with the case files written again
+     - 6 of 14 (random, random_large, backpressure, registers, reset_reg, reset_min and both sliver runs fail)
+     - 14 of 14
+   * - Workload, shots per 1,000 cycles at one and two lanes
+     - 778, 778
+     - 777, 777
+   * - Front-end unit test, measure run
+     - 9,516 cycles, 848 trapezoids
+     - 9,499 cycles, 819 trapezoids
+   * - Longest event-list walk in the unit test
+     - 8 entries in 20 cycles
+     - 129 entries in 262 cycles
+   * - Sorter, descriptor to finished list, rectangle
+     - 14 cycles
+     - 16 cycles
+   * - Mutants surviving the bench (sign-off's ``mutants``, 53 drawn)
+     - 4, as listed in the README
+     - the same 4
+
+The random, backpressure, register and reset cases changed when they were
+written again, because their polygons hold vertices inside straight sides.
+The held side is linked last and its insertion walks from the head of the
+list, which gives the long walk above, while fewer edges make the
+measure run shorter in all. The bench's first-shot run still reads 45
+cycles, ``make xprop`` passes, and sign-off's bench (16 of 16), coverage,
+mutants and faults (6 of 6) pass (``signoff run ... --only
+lock,design,bench,coverage,mutants,faults`` at commit 21f068e).
