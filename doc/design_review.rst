@@ -18,7 +18,10 @@ from the plan, the scripts and the RTL change before they landed. Rows 47 to
 event at which it forms to the event at which it ends, made independently of
 its writing from the requirements, the plan, the specification, the model and
 the RTL before the layout. Row 53 comes from the first layout run of that change;
-its two RTL changes were not reviewed independently.
+its two RTL changes were not reviewed independently. Row 54 is the review of
+the change that forms one edge per straight side (row 47), made independently
+of its writing from the requirements, the plan, the specification, the model
+and the RTL before the layout.
 
 Each row names what covers it: a testbench run (``test=NAME``, from the cases
 that ``tests/cases/generate.py`` writes), a unit test under ``tests/unit``, a
@@ -44,7 +47,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - serious
      - Entries link to the next entry and the one after it, and the pass runs two walks on the two phases, one trapezoid per two cycles.
      - fixed
-     - ``tests/unit/front``: 63 trapezoids in a row at one per 2 cycles. ``test=workload``: 778 shots per 1,000 cycles at one lane, against the goal of 475. ``scripts/lanes_scaling.sh``: 778 at two lanes, since the event-list walk bounds the comb's insert pass at both (row 48).
+     - ``tests/unit/front``: 63 trapezoids in a row at one per 2 cycles. ``test=workload``: 777 shots per 1,000 cycles at one lane, against the goal of 475. ``scripts/lanes_scaling.sh``: 777 at two lanes, since the event-list walk bounds the comb's insert pass at both (row 48).
    * - 2
      - The polygon (100,0), (200,100), (0,100) inverted for one winding, and the L (0,0), (100,0), (300,200), (150,200), (150,100), (0,100) compared a 45-degree edge's x at y start, giving a width of -50.
      - serious
@@ -108,7 +111,7 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 12
      - Every event cuts every active pair, so a tall rectangle beside a busy edge is sliced at every event and can give slivers below the minimum.
      - serious
-     - A pair's trapezoid runs from the event at which the pair forms to the event at which one of its edges ends or the pair changes. The pair's start y is kept in its two active-edge records, 9 bits in each, in the 8 spare bits and the bit that a 19-bit intercept frees. A vertex inside a straight side still ends its edge (row 47).
+     - A pair's trapezoid runs from the event at which the pair forms to the event at which one of its edges ends or the pair changes. The pair's start y is kept in its two active-edge records, 9 bits in each, in the 8 spare bits and the bit that a 19-bit intercept frees. A vertex inside a straight side no longer ends its edge (row 47).
      - fixed
      - ``test=sliver`` at ``LANES`` = 1 and 3 and ``test=review``: the U with arms 50 and 51 high at limits 100/50 gives five shots and ``NARROW_COUNT`` 0, and the comb with teeth to y = 300 and 299 no shot 1 high. Both fail on the RTL of commit 8470d2b. Model: ``test_sliver_u``, ``test_sliver_comb``, ``test_pair_changes_and_continues``.
    * - 13
@@ -318,9 +321,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
    * - 47
      - At ``LIMITS`` 0x0032_0064 (M = 100, m = 50), the square (0,0), (100,0), (100,100), (0,100), (0,1) has a vertex inside its left side (vertex words 0x0, 0x64, 0x1900064, 0x1900000, 0x1000040000). The lower part of the side ends at y = 1, so its pair ends there, and the block sends a 100 by 1 shot (0x0001_0640_0000_0000) and a 100 by 99 shot, with ``NARROW_COUNT`` 1, at ``LANES`` = 1, 2 and 3. It should send one 100 by 100 shot (0x0064_0640_0000_0000) with ``NARROW_COUNT`` 0. A vertex inside a 45-degree side, (1,1) in (0,0), (200,0), (200,100), (100,100), (1,1), gives three shots 1 high. The contract allows such vertices, and the random cases of the testbench and the front-end unit test contain them. The specification, the model and the RTL agree, so no run fails.
      - serious
-     - None yet. The edge sorter can join consecutive edges of the same direction, passing over zero-length edges and across the closing edge, or the merge can carry a pair through an edge that retires where a collinear edge starts, so that a vertex inside a straight side ends no pair. Either changes the RTL that the layout of commit 74e2b2a was built from, with the specification (Polygon contract and Sweep) and the model.
-     - open, listed in the README
-     - No run yet. The sliver run should carry both polygons, each against its single figure.
+     - The edge sorter forms one edge per straight side (commit 21f068e). Consecutive steps that run the same way along one line form one edge, a zero-length step leaves it open and a horizontal step of nonzero length ends it, and a first side that starts at the first vertex is held to the end and joined with the side that reaches the first vertex. The specification (Polygon contract, Sweep and Walks) and the model state the same. The sweep rule itself is unchanged.
+     - fixed
+     - ``test=sliver`` at ``LANES`` = 1 and 3: both polygons, a vertex one below the top of a vertical side, and a figure with vertices and a repeated vertex on its 135-degree and left sides, from every start vertex and in both windings, each against hand-given shots. The RTL of commit 034a351 fails it at its first figure (0x0001_0640_0000_0000). Review in row 54.
    * - 48
      - Under the new sweep each tooth of the workload is one trapezoid of 2 to 16 shots (1,536 trapezoids for 16,632 shots, against 6,828 before), and the run gives 778 shots per 1,000 cycles at ``LANES`` = 1, 2 and 3 alike, in 21,373 cycles each. No run now holds a lane to its take every four cycles, on which the goal of 475 and its comment in the locked limits rest. The back-end unit test reads 501 at one lane and 1,000 at two on two-shot rectangles but checks neither. A comb of 31 teeth up and 31 down, each 96 by 64 (two shots at limits 64/16), on a base 16 high, gives 295 at one lane and 297 at two and three, on the RTL of commit 74e2b2a and on that of commit 8470d2b. The specification (Lane count) says that more lanes raise the rate on figures of few shots, which this comb contradicts, and the README still gives 527 against 779 for lane scaling.
      - moderate
@@ -357,3 +360,9 @@ are recorded in ``runs/verification.rst``. Two are now caught (rows 21 and
      - The updater keeps the compare in a register, loaded with the compare of both values' next values, made on registers, with the late controls only selecting (commit 034a351). The sorter holds the captured entry for one cycle and decides in the updater's phase; the next link is still read in the sorter's cycle and a write that follows goes out in the same sorter cycle, so every port cycle is as before (specification, Walks). The routed passes also drive the nets that the last global route detoured round an SRAM (commits 95e1de8, d26419f), which carried the second run's worst paths.
      - fixed
      - Run of commit 034a351 (routed passes at d26419f): sign-off setup +0.002 ns and hold +0.029 ns in revision A, +0.002 and +0.031 ns in B; release runs pass at commit 5a0e3c5 (``runs/sweep.rst``). The bench assertion ``current_flag`` holds the register equal to the compare in every run; the front-end unit test's cycle figures are identical to the previous RTL's.
+   * - 54
+     - Review of the change that forms one edge per straight side (commit 52464e7, then 21f068e), before the layout. It compared every side that the sorter pushes with the model's, in order, on 15,096 polygons at ``LANES`` = 1, 2 and 3 with stalls: 27 degenerate and directed shapes in both windings from every start vertex (outlines on one line, spikes that reverse along a line, a zero-length closing step, the first vertex inside a vertical, 45-degree or 135-degree side or repeated up to three times, horizontal steps at the start and the end), random closed paths and the unit test's random polygons. No side, order or ``list_count`` differed, the edge buffer never overflowed, and no list was handed over with a side pending. Against the previous model run on each polygon with its collinear and repeated vertices removed, the new model gave the same trapezoids on 3,267 random simple polygons. At commit 52464e7 a first side behind a horizontal step was also held to the end, which lowered the small-figure rate from 62 to 55. Of 18 hand mutants of the new logic the bench kills 12. Four survivors drop the direction compare or swap the two final pushes, which changes only outlines that fold back along a line or hold two edges with equal keys, both touching polygons. Two survivors are redundant terms (``!side_is_first`` in ``held_joins`` and a term of the finish's clear) that guard a state no closed outline reaches. The edge buffer's full guard in the finish is caught by ``test=random_large`` alone, and a zero-length step inside a side by the sliver run alone.
+     - minor
+     - Commit 21f068e pushes a first side behind a horizontal step in order (small-figure rate 62 again), and the model follows. The six surviving mutants are equivalent within the contract and are listed. The specification and the workload figure (777) are updated.
+     - fixed
+     - ``tb/run.sh`` 14 of 14 and the side comparison on 12,234 polygons at commit 21f068e. The front-end unit test at ``LANES`` = 1, 2 and 3 at commit 52464e7, and at one lane at 21f068e. The comparison harness and its cases were scratch work and are not in the tree. Synthesis, timing and layout were not part of the review.

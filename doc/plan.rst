@@ -404,7 +404,7 @@ these counts, with buffers and tie cells aside.
      - 15
 
 The value nearest 30,000 cells is 1, so ``LANES`` is set to 1. The workload
-run gives 778 shots per 1,000 cycles at one lane and 778 at two
+run gives 777 shots per 1,000 cycles at one lane and 777 at two
 (``scripts/lanes_scaling.sh``), which meets the goal of 475. The front end
 sets the rate at both lane counts, because the comb's insert pass waits on
 the event-list walk's one record per two cycles. A higher rate on combs needs
@@ -973,11 +973,11 @@ testbench runs at ``LANES`` = 1 unless a lane count is given.
      - First synthesis at one lane (``runs/synthesis.rst``)
    * - Workload rate (shots per 1,000 cycles)
      - at least 475
-     - 778
+     - 777
      - ``test=workload``
    * - Workload rate at ``LANES`` = 2, same RTL
      -
-     - 778
+     - 777
      - ``scripts/lanes_scaling.sh``
    * - Small-figure rate (single-shot figures per 1,000 cycles)
      -
