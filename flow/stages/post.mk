@@ -143,8 +143,21 @@ $(POST_BUILD)/14_settle.odb: $(POST_BUILD)/14_settle_shift.odb $(POST_STAGES)/ec
 	@echo "Running $@"
 	@$(call POST_RUN,eco_route,ECO_INPUT=14_settle_shift ECO_OUTPUT=14_settle,14_settle)
 
+# Reroute the detoured nets of the paths that still fail setup
+# detour_route.tcl takes the wires off the nets of those paths that the settle route took round an
+# SRAM bank, and eco_route.tcl routes them alone with every other net's wires in place.
+$(POST_BUILD)/15_detour_cut.odb: $(POST_BUILD)/14_settle.odb $(POST_STAGES)/detour_route.tcl $(POST_STAGES)/extract.tcl \
+		$(POST_STAGES)/detours.tcl $(POST_COMMON)
+	@echo "Running $@"
+	@$(call POST_RUN,extract,POST_EXTRACT_INPUT=14_settle,14_settle_extract)
+	@$(call POST_RUN,detour_route,ECO_INPUT=14_settle ECO_OUTPUT=15_detour_cut ECO_PARASITICS=14_settle_parasitics ECO_ROUTED=14_settle,15_detour_cut)
+
+$(POST_BUILD)/15_detour.odb: $(POST_BUILD)/15_detour_cut.odb $(POST_STAGES)/eco_route.tcl $(POST_COMMON)
+	@echo "Running $@"
+	@$(call POST_RUN,eco_route,ECO_INPUT=15_detour_cut ECO_OUTPUT=15_detour,15_detour)
+
 # Revision B hands its own repaired database to this rule as POST_ECO_LAST.
-POST_ECO_LAST ?= 14_settle
+POST_ECO_LAST ?= 15_detour
 $(POST_BUILD)/final_eco.odb: $(POST_BUILD)/$(POST_ECO_LAST).odb $(POST_STAGES)/final.tcl
 	@echo "Running $@"
 	@$(call POST_RUN,final,POST_FINAL_INPUT=$(POST_ECO_LAST) POST_FINAL_NAME=final_eco,final_eco)
