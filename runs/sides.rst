@@ -73,3 +73,69 @@ measure run shorter in all. The bench's first-shot run still reads 45
 cycles, ``make xprop`` passes, and sign-off's bench (16 of 16), coverage,
 mutants and faults (6 of 6) pass (``signoff run ... --only
 lock,design,bench,coverage,mutants,faults`` at commit 21f068e).
+
+Layout run
+----------
+
+The run of commit 21f068e started from an empty ``build/`` (``make -j2
+signoff POST_THREADS=8 PNR_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``).
+Its settle pass ended at -0.194 ns on the flow's extraction, on paths from
+``u_active_edge_updater.old_entries.head`` to the old-entry FIFO's clock
+gates and to ``carried_writes``. All of them ran through ``net32246``, which
+a ``sg13g2_buf_16`` north of ``table_bank[3]`` drove to one load 160 um
+south of it over 2,038 um of guides (0.428 pF, 0.77 ns through the buffer
+and its load). The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so
+such a net must go round the bank's end, and the settle pass's route had
+taken the long way. Sizing cannot help a net that already has the strongest
+driver.
+
+A last routed stage now takes the wires off the nets of the paths below
++0.02 ns whose guides exceed twice their pins' half-perimeter plus 150 um,
+and routes them alone with every other net's wires in place (commit
+ce04138, ``detour_route.tcl`` and ``eco_route.tcl``, stages ``15_detour_cut``
+and ``15_detour``). A scratch trial on the settle pass's database, with
+``net32246`` unrouted beside the settle's own nets, had given +0.000 ns. The
+worktree was moved to commit ce04138 after the settle pass, and make rebuilt
+from the new stage on. No earlier stage reads the changed files, so the
+result is that of a run of commit ce04138.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage, flow's extraction
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - timing repair (``8_repair_timing``)
+     - +0.105
+     - +0.182 (fast +0.050)
+     - +0.042 on the run of commit 034a351
+   * - global route, repaired (``9_global_route``)
+     - -4.720
+     - +0.115 (fast -0.073)
+     - 0 overflow; 60 slew, 11 capacitance misses
+   * - detailed route, fill (``final``)
+     - -5.008
+     - +0.105 (fast -0.163)
+     - 59 slew, 11 capacitance misses
+   * - routed ECO, functional pass (``12_eco_func``)
+     - -0.691 before its reroute
+     - +0.105 (fast +0.032)
+     - detoured nets driven: 13 drivers resized, 6 buffers
+   * - routed ECO, last pass (``12_eco_last``)
+     - -0.993 before, -0.372 after repair
+     - +0.134 (fast +0.030)
+     - one driver resized, one buffer
+   * - closing pass (``13_close_func``)
+     - -0.272 before, -0.100 after repair
+     - +0.129 (fast +0.034)
+     - no detoured net left to drive
+   * - settle pass (``14_settle_func``)
+     - -0.196 before, -0.194 after repair
+     - +0.138 (fast +0.030)
+     - ``net32246`` taken round ``table_bank[3]``
+   * - detour reroute (``15_detour``), as ``final_eco``
+     - -0.175 before, +0.011 after
+     - +0.139 (fast +0.031)
+     - one net rerouted; 0 slew, 0 capacitance misses

@@ -731,12 +731,8 @@ def moved(figures, dx, dy):
     return [[shot._replace(x=shot.x + dx, y=shot.y + dy) for shot in shots] for shots in figures]
 
 
-def pair_runs(case):
-    """Pairs that run through events at which other edges change, in every winding."""
-    case.limits(100, 50)
-    shapes = [("U with arms 50 and 51 high", SLIVER_U, SLIVER_U_SHOTS),
-              ("comb with teeth to y 300 and 299", SLIVER_COMB, SLIVER_COMB_SHOTS),
-              ("block between two teeth", TEETH_AND_BLOCK, TEETH_AND_BLOCK_SHOTS)]
+def every_start(case, shapes, counters_each=False):
+    """Queue each shape from every start vertex in both windings, against its hand-given shots."""
     for name, shape, figures in shapes:
         for reverse in (False, True):
             for start in range(len(shape)):
@@ -749,30 +745,31 @@ def pair_runs(case):
                 case.polygon_expected(shift(rotate_start(wind(shape, reverse), start), dx, dy),
                                       moved(figures, dx, dy))
             case.drain()
-    case.counters()
+        if counters_each:
+            case.counters()
+    if not counters_each:
+        case.counters()
+
+
+def pair_runs(case):
+    """Pairs that run through events at which other edges change, in every winding."""
+    case.limits(100, 50)
+    every_start(case, [("U with arms 50 and 51 high", SLIVER_U, SLIVER_U_SHOTS),
+                       ("comb with teeth to y 300 and 299", SLIVER_COMB, SLIVER_COMB_SHOTS),
+                       ("block between two teeth", TEETH_AND_BLOCK, TEETH_AND_BLOCK_SHOTS)])
 
 
 def side_vertices(case):
     """Vertices inside straight sides, from every vertex and in both windings."""
     case.limits(100, 50)
-    shapes = [("square with a vertex one up its left side", SIDE_VERTEX_SQUARE,
-               SIDE_VERTEX_SQUARE_SHOTS),
-              ("vertex one up a 45-degree side", SIDE_VERTEX_45, SIDE_VERTEX_45_SHOTS),
-              ("vertex one below the top of a vertical side", SIDE_VERTEX_TOP,
-               SIDE_VERTEX_TOP_SHOTS),
-              ("two vertices and a repeated one on a 135-degree side, two on the left side",
-               SIDE_VERTICES_135, SIDE_VERTICES_135_SHOTS)]
-    for name, shape, figures in shapes:
-        for reverse in (False, True):
-            for start in range(len(shape)):
-                case.comment(f"{name}, {'clockwise' if reverse else 'counter-clockwise'}, "
-                             f"from vertex {start}")
-                dx = 500 * start
-                dy = 1000 * int(reverse)
-                case.polygon_expected(shift(rotate_start(wind(shape, reverse), start), dx, dy),
-                                      moved(figures, dx, dy))
-            case.drain()
-        case.counters()
+    every_start(case, [("square with a vertex one up its left side", SIDE_VERTEX_SQUARE,
+                        SIDE_VERTEX_SQUARE_SHOTS),
+                       ("vertex one up a 45-degree side", SIDE_VERTEX_45, SIDE_VERTEX_45_SHOTS),
+                       ("vertex one below the top of a vertical side", SIDE_VERTEX_TOP,
+                        SIDE_VERTEX_TOP_SHOTS),
+                       ("two vertices and a repeated one on a 135-degree side, two on the left "
+                        "side", SIDE_VERTICES_135, SIDE_VERTICES_135_SHOTS)],
+                counters_each=True)
 
 
 def sliver(seed):
