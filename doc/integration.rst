@@ -164,12 +164,12 @@ neighbours.
 
 Release 1.1 rebuilt the clock tree. Each clock port drives one root buffer
 beside its pin, so the chip's tree sees a single input. The views of revision
-A under ``views/rev_a``, written by release 1.2's run of commit 034a351 (each
+A under ``views/rev_a``, written by release 1.3's run of commit 21f068e (each
 corner's view from a session with that corner alone), give these figures;
 revision B's views carry the same clock ports. The project's clock check on
-the same routed database reads the ``clk_core`` registers at 1.974 to
-2.864 ns at slow, 2.278 ns on average (``runs/sweep.rst``), so the chip's
-tree should take the ports early by about 2.3 ns rather than release 1.0's
+the same routed database reads the ``clk_core`` registers at 1.911 to
+2.750 ns at slow, 2.178 ns on average (``runs/sides.rst``), so the chip's
+tree should take the ports early by about 2.2 ns rather than release 1.0's
 4 ns.
 
 .. list-table::
@@ -183,33 +183,33 @@ tree should take the ports early by about 2.3 ns rather than release 1.0's
      - Release 1.0 pin capacitance (pF)
    * - ``clk_core``
      - slow
-     - 0.0272
-     - 1.703 to 2.658
+     - 0.0299
+     - 1.579 to 2.544
      - 0.3169
    * - ``clk_core``
      - typical
-     - 0.0271
-     - 1.118 to 1.763
+     - 0.0295
+     - 1.042 to 1.717
      - 0.2864
    * - ``clk_core``
      - fast
-     - 0.0273
-     - 0.782 to 1.238
+     - 0.0293
+     - 0.724 to 1.238
      - 0.2561
    * - ``clk_reg``
      - slow
-     - 0.0116
-     - 2.112 to 2.329
+     - 0.0218
+     - 2.148 to 2.344
      - 0.0585
    * - ``clk_reg``
      - typical
-     - 0.0106
-     - 1.305 to 1.446
+     - 0.0197
+     - 1.329 to 1.457
      - 0.0533
    * - ``clk_reg``
      - fast
-     - 0.0096
-     - 0.854 to 0.965
+     - 0.0177
+     - 0.873 to 0.957
      - 0.0481
 
 The upstream must hold ``vertex_valid`` and ``vertex_data`` until the

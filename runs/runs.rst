@@ -603,3 +603,23 @@ diagnosis and the fix.
      - 0 router, DRC pass
      - 0.957
      - sweep.rst (clock check: 1.974 to 2.864 ns, skew 0.891 ns)
+   * - release 1.3, one edge per straight side, empty ``build/``; the settle pass ended at -0.194 ns on one net taken round ``table_bank[3]``
+     - 21f068e
+     - settle pass (``14_settle``)
+     - -0.194 (``14_settle_func``, after repair)
+     - -1.4
+     - +0.138 (fast +0.030)
+     - 0
+     - 0 router
+     - -
+     - sides.rst (``net32246``: 2,038 um of guides for pins 164 um apart)
+   * - the same, a last routed stage reroutes detoured nets of failing paths (worktree moved to ce04138; make rebuilt from ``15_detour_cut``)
+     - 21f068e
+     - sign-off of both revisions; release runs at 03a10e5 (A) and 055b9fa (B) pass
+     - +0.011 (sign-off; B +0.011)
+     - 0
+     - +0.031 (fast; B +0.031)
+     - 0
+     - 0 router, DRC pass
+     - 0.952
+     - sides.rst (clock check: 1.911 to 2.750 ns, skew 0.838 ns)

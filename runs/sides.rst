@@ -139,3 +139,31 @@ result is that of a run of commit ce04138.
      - -0.175 before, +0.011 after
      - +0.139 (fast +0.031)
      - one net rerouted; 0 slew, 0 capacitance misses
+
+Sign-off of the run, by the same ``make -j2 signoff`` (revision B built by
+its ECO on revision A's final database):
+
+- Revision A: ``SIGNOFF FAIL fracture_engine (not signed off): 29 passed;
+  failed: rebuilt; not applicable: lock, frozen, levels, record``, on
+  release 1.2's views alone. Setup +0.011 ns at slow in ``func`` at
+  ``u_vertex_loader.accept_index[0]``, hold +0.031 ns at fast at an input of
+  ``u_active_edge_updater.table_bank[1]``, no slew or capacitance miss. DRC
+  (1,823 s), LVS, IR drop (0.059% VDD, 0.063% VSS), routing, antennas,
+  ``equiv``, ``rtl``, ``gatesim`` (24 of 24), bench, coverage, mutants (the
+  four listed survivors) and faults pass. Clock power 21.05 mW, block power
+  67.39 mW, 54,548 placed and 35,818 logic cells.
+- Project's checks on revision A's final database: the clock check fails
+  (``clk_core`` 1.911 to 2.750 ns, skew 0.838 ns), the ``scan_enable`` check
+  passes on 8,475 SCE pins (setup +16.605 ns at slow, hold +0.326 ns at
+  fast), and the first-shot run reads 45 cycles and fails, as listed.
+- Revision B: ``SIGNOFF FAIL fracture_engine_revb (not signed off): 29 passed;
+  failed: rebuilt; not applicable: lock, levels, faults, record``, on release
+  1.2's views as for revision A. ``check_revb`` PASS with 0 of 54,548 cells
+  moved, setup +0.011 ns, hold +0.031 ns, ``frozen`` 3 of 3, ``rtl`` 7 of 7
+  (2,078 s), DRC (2,128 s); its ``scan_enable`` check passes on 8,475 SCE pins (setup +16.616 ns at slow, hold +0.321 ns at fast).
+
+The views, layout pictures and records of this run were committed, and the
+release runs passed: ``SIGNOFF PASS fracture_engine: 32 passed; not applicable: frozen,
+levels`` at commit 03a10e5 and ``SIGNOFF PASS fracture_engine_revb: 32
+passed; not applicable: levels, faults`` at commit 055b9fa, each from the
+project's checkout with ``build/`` pointed at the run's build folder.
