@@ -544,7 +544,11 @@ take a leaf or drive buffer to size 16 where a register clock pin's edge is
 over the bar. A resized buffer keeps its place in the tree and adds no cell.
 The route stage then reroutes the nets of every
 resized cell, and a settle pass repairs clock-pin slew, setup by sizing and
-hold on the extraction of that route, without trimming again.
+hold on the extraction of that route, without trimming again. A last stage
+takes the wires off the nets of paths still below +0.02 ns whose route runs
+more than twice their pins' spread plus 150 um, and routes them alone with
+every other net's wires in place, so that a net that the settle route took
+round the far end of an SRAM bank can take the short way.
 
 In ``shift`` one tester clock drives both ports, and ``clk_reg``'s 72 registers
 lie near its port. Its root and trunk centre are delay cells

@@ -309,7 +309,7 @@ Other targets:
 |---|---|
 | `make synth` | synthesis at `LANES` = 1 into `build/synth/1` |
 | `make pnr` | floorplan, macros, scan replacement, power grid, global placement, scan stitching, floorplan check |
-| `make post-eco` | clock tree, repair, global and detailed route, fill, the routed ECO's functional, shift and last passes and the closing pass, to `build/post/final_eco.gds` |
+| `make post-eco` | clock tree, repair, global and detailed route, fill, the routed ECO's functional, shift and last passes, the closing and settle passes and the detour reroute, to `build/post/final_eco.gds` |
 | `make clock-check` | the clock-tree insertion delay, skew and slew of the final database in each mode |
 | `make scan-enable-check` | setup and hold from `scan_enable` to every SCE pin of the final database at slow and fast |
 | `make first-shot` | the testbench's `first_shot` run: cycles from the lane's pop to the first shot, against 12 (fails, listed) |
