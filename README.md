@@ -299,9 +299,9 @@ stitching with the floorplan check, the scan shift check, the clock-tree
 check on a database without a tree (which must fail), the `scan_enable`
 check on the placed database (every SCE pin timed, and a failure with
 `scan_enable` held), and `signoff run --early` on the placed database. On a
-clean clone with an empty `HOME` it took 19 minutes (commit c452a4a),
-21 minutes (commit f7ac6b9, beside a sign-off run) and 18 minutes 22
-seconds (commit e4b2608, release 1.2's records).
+clean clone with an empty `HOME` it took 18 minutes 22 seconds on commit
+e4b2608, and 24 minutes 35 seconds and 24 minutes 29 seconds on commits
+d8c86e8 and 055b9fa of release 1.3, each beside a layout or release run.
 
 Other targets:
 
