@@ -247,8 +247,7 @@ The block is built with one cutter lane (``LANES`` = 1, 13 SRAMs), the lane
 count whose first synthesis lay nearest the planned 30,000 cells. On the
 testbench's workload it sends 777 shots per 1,000 ``clk_core`` cycles, which
 meets the specification's goal of at least 475 for one lane. On combs the
-front end sets this rate, so a second lane does not raise it. The views
-under ``views/`` are release 1.2's, built from the current RTL.
+front end sets this rate, so a second lane does not raise it.
 
 Power
 -----

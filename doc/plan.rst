@@ -356,22 +356,20 @@ reads per trapezoid, so it is busy in every cycle and its schedule must not
 lose a slot.
 
 The cycles per polygon ``C`` follow from the front-end steps, whose costs
-were measured on the RTL by the front-end unit test (``tests/unit/front``).
-Loading takes one cycle per vertex. Sorting an edge takes 2 to 5 cycles when
-it links without a walk, and about 4.2 + 2.0 cycles per entry stepped when it
-walks. An edge that arrives in an empty edge buffer starts one cycle later
-(two with the bank phase), except for the first edge of a polygon, because
-the sorter registers its start compares a cycle ahead. An event pass costs
-about 4.2 + 0.89 per old entry + 1.97 per insert + 0.11 per retire cycles,
-fitted over every pass of the unit test. On a wide table whose inserts are
-prefetched, a pass costs 1 + 1 per old entry + 1 per insert. An insert costs
-2 cycles when the event-list walk falls behind, since that walk delivers one
-record per two cycles. Within a band the former makes one trapezoid per two
-cycles. The updater spends no cycle per polygon beyond its passes, and the
-three steps overlap on consecutive polygons, so
-``C = max(n, sum of sort costs, sum of pass costs)`` for ``n`` vertices.
-In the testbench's small run, small polygons back to back finish about one
-every 16 cycles (62 single-shot figures per 1,000 cycles).
+the front-end unit test (``tests/unit/front``) measures on the RTL. The
+Measured figures section gives each cost: loading a vertex, sorting an edge
+without and with a walk, an event pass fitted over every pass of the unit
+test, a pass on a wide table whose inserts are prefetched, and an insert when
+the event-list walk falls behind, which happens because that walk delivers
+one record per two cycles. An edge that arrives in an empty edge buffer
+starts one cycle later (two with the bank phase), except for the first edge
+of a polygon, because the sorter registers its start compares a cycle ahead.
+Within a band the former makes one trapezoid per two cycles. The updater
+spends no cycle per polygon beyond its passes, and the three steps overlap on
+consecutive polygons, so ``C = max(n, sum of sort costs, sum of pass costs)``
+for ``n`` vertices. In the testbench's small run, small polygons back to back
+finish about one every 16 cycles (the small-figure rate in the Measured
+figures section).
 
 The sustained goal is 475 shots per 1,000 ``clk_core`` cycles on the
 testbench's workload run, which feeds combs. One lane takes a trapezoid every
@@ -997,11 +995,11 @@ testbench runs at ``LANES`` = 1 unless a lane count is given.
      - ``tests/unit/front``
    * - Sort per edge with a walk
      -
-     - about 4.2 + 2.1 per entry stepped
+     - about 4.2 + 2.0 per entry stepped
      - ``tests/unit/front``
    * - Event pass, fit over all passes
      -
-     - 4.1 + 0.89 per entry + 1.97 per insert + 0.10 per retire
+     - about 4.2 + 0.89 per old entry + 1.97 per insert + 0.11 per retire
      - ``tests/unit/front``
    * - Event pass on a wide table, inserts prefetched
      -
